@@ -62,3 +62,10 @@ min    = 1.06
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 17
+
+# Outline fixed at RTL freeze: 321.408 x 200.880 um at 1.6:1, from 54%
+# starting utilization of the frozen synthesis
+[[goal]]
+figure = "die_area_um2"
+min    = 64564.0
+max    = 64565.0

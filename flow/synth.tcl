@@ -38,6 +38,16 @@ foreach path [tee -q -s result.string select -list {t:$_*DFF*}] {
   }
 }
 
+# Each read port keeps its own copy of the scheduler's tone indexes (run 12's
+# setup miss: one index register drove all eight ports across the band).
+# Equal registers of different modules merge once flattened, so these map to
+# the kit's flop first, which the generic merge leaves alone.
+set select_flops {iqc_read_port*/c:forward_select_reg* iqc_read_port*/c:mirror_select_reg*}
+if {[llength [tee -q -s result.string select -list {*}$select_flops]] != 48} {
+  error "synth: expected 48 tone-index copies in the read ports"
+}
+dfflibmap -liberty $flop_lib {*}$dont_use {*}$select_flops
+
 flatten
 opt -purge
 

@@ -133,12 +133,24 @@ module iqc_read_port #(
     .gated_clk   (mirror_clk)
   );
 
+  // The port's own copy of the scheduler's tone indexes, loaded at the edge
+  // that loads the enables, so the tone registers see them one cycle later
+  // as before. Synthesis maps them before flattening, so that they are not
+  // merged back into one register that drives all eight ports.
+  logic [2:0] forward_select;
+  logic [2:0] mirror_select;
+
+  always_ff @(posedge clk) begin
+    forward_select <= forward_index;
+    mirror_select  <= mirror_index;
+  end
+
   always_ff @(posedge forward_clk) begin
-    forward_tone <= read_data[32*forward_index +: 32];
+    forward_tone <= read_data[32*forward_select +: 32];
   end
 
   always_ff @(posedge mirror_clk) begin
-    mirror_tone <= read_data[32*mirror_index +: 32];
+    mirror_tone <= read_data[32*mirror_select +: 32];
   end
 
 endmodule

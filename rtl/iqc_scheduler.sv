@@ -693,9 +693,13 @@ module iqc_scheduler
       mirror_enable[p]  <= ~reset & stage_valid[1] & stage[1].mirror_live & ~stage[1].mirror_zero &
                            ((select_mirror_port == 3'(p)) | (stage[1].pair & (select_mirror_partner == 3'(p))));
     end
-    forward_index <= stage[1].forward_index;
-    mirror_index  <= stage[1].mirror_index;
   end
+
+  // The tone indexes leave from stage 1 unregistered: each read port keeps
+  // its own copy of them beside its macro, so that the wire across the band
+  // is a register-to-register stage of its own.
+  assign forward_index = stage[1].forward_index;
+  assign mirror_index  = stage[1].mirror_index;
 
   // Rotation operands from stage 3
   assign lane_chain     = stage[3].chain;

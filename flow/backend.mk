@@ -21,10 +21,10 @@ views:  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/snaefell_iqc_$(corner).lib)
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
-$(STAMPS)/4_cts.md5: $(FLOW)/3_place.odb flow/cts.tcl flow/slice.tcl $(BACKEND) FORCE
+$(STAMPS)/4_cts.md5: $(FLOW)/3_place.odb flow/cts.tcl flow/clock_tree.tcl flow/scan.tcl flow/slice.tcl flow/legalize.tcl flow/repair.tcl $(BACKEND) FORCE
 	$(stamp)
 
-$(STAMPS)/5_grt.md5: $(FLOW)/4_cts.odb flow/grt.tcl flow/legalize.tcl $(BACKEND) FORCE
+$(STAMPS)/5_grt.md5: $(FLOW)/4_cts.odb flow/grt.tcl flow/legalize.tcl flow/repair.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(STAMPS)/5_route.md5: $(FLOW)/5_2_grt.odb flow/drt.tcl $(SETUP) FORCE

@@ -21,8 +21,9 @@ namespace eval ctree {
   variable node_master  BUFx24_ASAP7_75t_SL
   variable tap_master   BUFx24_ASAP7_75t_SL
   variable leaf_master  BUFx12f_ASAP7_75t_SL
-  variable tap_limit    8
-  variable leaf_limit   16
+  variable tap_limit    6
+  variable leaf_limit   12
+  variable node_fanout  8
   variable count        0
   variable created      {}
   variable upper_nets   {}
@@ -163,14 +164,44 @@ proc ctree::taps {input_net items} {
   }
 }
 
+# Taps that items will need at the last level
+proc ctree::tap_count {items} {
+  variable leaf_limit
+  variable tap_limit
+  set drivers 0
+  set registers 0
+  foreach item $items {
+    if {[lindex $item 3] eq "register"} {
+      incr registers
+    } else {
+      incr drivers
+    }
+  }
+  incr drivers [expr {($registers + $leaf_limit - 1) / $leaf_limit}]
+  expr {($drivers + $tap_limit - 1) / $tap_limit}
+}
+
 # Levels level to depth - 1 below input_net over box, then the taps.
 proc ctree::grow {input_net box items level} {
   variable depth
   variable count
   variable node_master
+  variable node_fanout
   variable upper_nets
   if {$level == $depth} {
     taps $input_net $items
+    return
+  }
+
+  # A crowded box at the last buffer level (run 12: 16 taps on one buffer
+  # over the output FIFO) gets one buffer for each quadrant, at the same
+  # depth, so that none drives more than about node_fanout taps.
+  if {$level == $depth - 1 && [tap_count $items] > $node_fanout} {
+    foreach quadrant [quadrants $box $items] {
+      set quadrant_items [lindex $quadrant 1]
+      lassign [centroid $quadrant_items] x y
+      taps [buffer $node_master clkbuf_h${level}_[incr count] $input_net $x $y 1] $quadrant_items
+    }
     return
   }
   lassign [centroid $items] x y

@@ -94,9 +94,12 @@ set pin_pitch       0.384
 # Power grid
 # ----------------------------------------------------------------------------
 # M8 and M9 carry no signals. At a 21.6 um pitch run 11 dropped 3.17% on
-# VDD against 3%; their pitch is halved to 10.8 um.
+# VDD against 3%; their pitch is halved to 10.8 um. Run 12 then dropped
+# 3.66% on VSS at a buffer in a channel, where the thin M1 and M2 rails
+# carry the current up to 5.4 um to the nearest M5 stitch: the M5 stitches,
+# which alone feed the rails, go to 5.4 um.
 set rail_width      0.018
-set stitch_m5       {0.12  10.8  1.5}
+set stitch_m5       {0.12  5.4   1.5}
 set stitch_m6       {0.288 10.8  2.5}
 set stitch_m7       {0.544 21.6  5.0}
 set mesh_m8         {1.6   10.8  6.0}

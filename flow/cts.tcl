@@ -7,19 +7,23 @@ source flow/setup.tcl
 source flow/slice.tcl
 source flow/report.tcl
 source flow/legalize.tcl
+source flow/repair.tcl
 source flow/clock_tree.tcl
+source flow/scan.tcl
 
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
 # The tree itself is flow/clock_tree.tcl, with its buffers and limits.
 set cts_upper_layers  M6-M7
-set trunk_spacing     100.0
-set trunk_buffer      BUFx16f_ASAP7_75t_SL
+set trunk_spacing     300.0
+set trunk_buffer      BUFx24_ASAP7_75t_SL
 set root_buffer       BUFx24_ASAP7_75t_SL
 set clock_gate_cell   ICGx8DC_ASAP7_75t_SL
-set gate_fanout       16
-set gate_span         40.0
+set gate_fanout       12
+set gate_span         30.0
+set wide_width        0.160
+set wide_spacing      0.064
 set tree_setup_margin 5
 set tree_hold_margin  10
 
@@ -28,12 +32,11 @@ load_stage $build_dir/3_place.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# The trunk and the upper levels of the tree run on M6 and M7. Both the
-# router's clock layers and the clock wire estimate apply only to clock nets
-# that drive no register, so the leaves keep the signal layers.
+# The trunk and the upper levels of the tree run on M6 and M7. The router's
+# clock layers apply only to clock nets that drive no register, so the
+# leaves keep the signal layers.
 set_routing_layers -signal $signal_layers -clock $cts_upper_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjust
-set_wire_rc -clock -layers [split $cts_upper_layers -]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
@@ -57,9 +60,9 @@ puts "CTS: [llength $sram_pins] SRAM clock pins taken off the clock net"
 # Clock gates
 # ----------------------------------------------------------------------------
 # Each gate stands at the leaf level and drives its registers directly, so
-# every gate takes the strongest SLVT cell: ICGx8DC drives 16 registers with
-# about 30 ps of delay and 40 ps of slew at SS, where ICGx4 of the flops'
-# Vt gave the 239 ps of clock-pin slew at TT in run 11.
+# every gate takes the strongest SLVT cell. ICGx4 of the flops' Vt gave
+# 239 ps of clock-pin slew at TT in run 11, and ICGx8DC with 16 registers
+# over 40 um still 69.5 ps on the read ports' tone registers in run 12.
 set gates 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -199,7 +202,8 @@ proc nearest_row_point {x y} {
 # drives a short wire. The path north to the root's row and then east along
 # the band is cut into equal segments of at most trunk_spacing, with a buffer
 # at the end of each. A site with no row near it (over a macro) is left to
-# the wire.
+# the wire. On the wide rule one BUFx24 drives the whole 255 um to the root,
+# where run 12 spent 63 ps in two more trunk stages at the minimum width.
 lassign [nearest_row_point $pin_x $pin_y] distance start_x start_y
 set sites [list [list $start_x $start_y]]
 set rise     [expr {abs($root_y - $start_y)}]
@@ -263,24 +267,21 @@ foreach net [concat $clock_net [lmap inst $trunk { [$inst findITerm Y] getNet }]
 slice::load_rows
 set made [ctree::build $root_net $sram_pins]
 puts "CTS: quadrant tree of depth $ctree::depth, [llength $made] buffers"
+restitch_by_clock $report_dir/scan_chains.txt
 
-# The trunk and the two upper levels carry the long wires: they take twice
-# the width and spacing on M6 and M7.
-set tech [ord::get_db_tech]
-set widths {}
-set spacings {}
-foreach name {M6 M7} {
-  set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name clock_2w2s -width $widths -spacing $spacings
-set rule [$block findNonDefaultRule clock_2w2s]
+# The trunk and the two upper levels carry the long wires, on a wide rule on
+# M6 and M7. The deck allows only odd multiples of the 32 nm minimum width
+# there (M6.W.3, M7.W.3), and the technology LEF's width table lists 160 nm
+# as the first wide one, so the rule takes 160 nm, a fifth of the
+# resistance, at twice the spacing.
+create_ndr -name clock_wide -width [list M6 $wide_width M7 $wide_width] \
+  -spacing [list M6 $wide_spacing M7 $wide_spacing]
+set rule [$block findNonDefaultRule clock_wide]
 set wide_nets [concat [lmap inst $trunk { [$inst findITerm Y] getNet }] $ctree::upper_nets]
 foreach net $wide_nets {
   $net setNonDefaultRule $rule
 }
-puts "CTS: [llength $wide_nets] trunk and upper tree nets at twice the width and spacing"
+puts "CTS: [llength $wide_nets] trunk and upper tree nets on the wide rule"
 legalize {1500 300}
 
 # ----------------------------------------------------------------------------
@@ -296,17 +297,7 @@ report_clock_skew -setup
 report_clock_skew -hold
 write_timing_reports 4_1_tree
 
-repair_design
-repair_timing -setup -setup_margin $tree_setup_margin -max_utilization $repair_max_util \
-  -repair_tns $repair_tns_pct
-
-# Hold buffers never need the fastest Vt, which counts against the SLVT
-# share.
-set_dont_use $slvt_cells
-repair_timing -hold -hold_margin $tree_hold_margin -max_utilization $repair_max_util
-unset_dont_use $slvt_cells
-set_dont_use $dont_use_cells
-legalize
+repair_stage $tree_setup_margin $tree_hold_margin
 
 estimate_parasitics -placement
 write_timing_reports 4_cts

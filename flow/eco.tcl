@@ -11,7 +11,9 @@ source flow/legalize.tcl
 # Settings
 # ----------------------------------------------------------------------------
 set cts_upper_layers M6-M7
-set eco_setup_margin 10
+# The SRAM views are typical only, so setup is repaired to 20 ps above zero
+# at SS rather than to a bare zero.
+set eco_setup_margin 20
 set eco_hold_margin  8
 
 set ::clock_tree_built 1

@@ -6,6 +6,7 @@ set flow_corners {ss ff}
 source flow/setup.tcl
 source flow/report.tcl
 source flow/legalize.tcl
+source flow/repair.tcl
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -46,14 +47,7 @@ write_timing_reports 5_1_grt
 # to four times the load that placement estimated, so they are repaired
 # again on the routes, and the changed nets are routed again.
 global_route -start_incremental
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
-repair_timing -setup -setup_margin $grt_setup_margin -max_utilization $repair_max_util \
-  -repair_tns $repair_tns_pct
-set_dont_use $slvt_cells
-repair_timing -hold -hold_margin $grt_hold_margin -max_utilization $repair_max_util
-unset_dont_use $slvt_cells
-set_dont_use $dont_use_cells
-legalize
+repair_stage $grt_setup_margin $grt_hold_margin $grt_slew_margin
 global_route -end_incremental -congestion_report_file $report_dir/5_2_grt_congestion.rpt
 
 estimate_parasitics -global_routing

@@ -58,9 +58,9 @@ proc set_parasitics {} {
   set_layer_rc -layer M8 -resistance $::m8_resistance
   set_layer_rc -layer M9 -resistance $::m9_resistance
 
-  # Clock wires are estimated on M5, which the tree will use, not on the
-  # kit's average of 51 ohm/um.
-  set_wire_rc -clock -layer M5
+  # Clock wires are estimated on M6 and M7, where the trunk and the upper
+  # levels of the tree are routed, not on the kit's average of 51 ohm/um.
+  set_wire_rc -clock -layers {M6 M7}
 }
 
 proc load_stage {odb} {

@@ -27,7 +27,7 @@ $(STAMPS)/4_cts.md5: $(FLOW)/3_place.odb flow/cts.tcl flow/clock_tree.tcl flow/s
 $(STAMPS)/5_grt.md5: $(FLOW)/4_cts.odb flow/grt.tcl flow/legalize.tcl flow/repair.tcl $(BACKEND) FORCE
 	$(stamp)
 
-$(STAMPS)/5_route.md5: $(FLOW)/5_2_grt.odb flow/drt.tcl $(SETUP) FORCE
+$(STAMPS)/5_route.md5: $(FLOW)/5_2_grt.odb flow/drt.tcl flow/report.tcl $(SETUP) FORCE
 	$(stamp)
 
 $(STAMPS)/5_spef.md5: $(FLOW)/5_route.odb flow/extract.tcl flow/config.tcl FORCE

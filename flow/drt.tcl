@@ -4,6 +4,7 @@
 
 set flow_corners {ss ff}
 source flow/setup.tcl
+source flow/report.tcl
 
 set cts_upper_layers M6-M7
 set ::clock_tree_built 1
@@ -35,12 +36,7 @@ if {$antenna_rules} {
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
 
-set violations 0
-if {[file exists $report_dir/5_route_drc.rpt]} {
-  set channel [open $report_dir/5_route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
+set violations [drc_violations $report_dir/5_route_drc.rpt]
 if {$antenna_rules} {
   check_antennas -report_file $report_dir/5_route_antennas.txt
 }

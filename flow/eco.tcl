@@ -150,12 +150,7 @@ puts "ECO: $added cells added, $resized resized, $moved moved, [dict size $chang
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
 
-set violations 0
-if {[file exists $report_dir/5_eco_drc.rpt]} {
-  set channel [open $report_dir/5_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
+set violations [drc_violations $report_dir/5_eco_drc.rpt]
 
 global_connect
 write_db $build_dir/5_eco.odb

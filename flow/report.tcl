@@ -1,5 +1,5 @@
 # ============================================================================
-# report.tcl  Timing, area and Vt reports after a stage
+# report.tcl  Timing, area, Vt and route DRC reports
 # ============================================================================
 
 proc vt_counts {} {
@@ -55,4 +55,16 @@ proc write_timing_reports {stage} {
   puts $channel [join $lines \n]
   close $channel
   puts [join $lines \n]
+}
+
+# Route DRC count
+# A missing report reads as no violations.
+proc drc_violations {report_file} {
+  if {![file exists $report_file]} {
+    return 0
+  }
+  set channel [open $report_file]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $violations
 }

@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from sim_cells import ROOT, Netlist, SimError, build, netlist_source, run_check, simulate  # noqa: E402
+from sim_cells import ROOT, SimError, build, load_netlist, run_check, simulate  # noqa: E402
 
 NAME = "reset_sim"
 RESET_CYCLES = 4
@@ -133,12 +133,7 @@ endmodule
 
 def main():
     os.chdir(ROOT)
-    netlist_path = Path(os.environ.get("CHECK_NETLIST", "build/flow/6_final.v"))
-    work = Path(os.environ.get("CHECK_WORK", "build/flow/sim/reset"))
-    work.mkdir(parents=True, exist_ok=True)
-
-    netlist_file = netlist_source(netlist_path, work)
-    netlist = Netlist(netlist_file)
+    netlist_path, work, netlist_file, netlist = load_netlist("build/flow/sim/reset")
     testbench = TESTBENCH.format(reset_cycles=RESET_CYCLES, check_cycles=CHECK_CYCLES, hold_cycles=REPLY_HOLD_CYCLES)
     image = build(work, "reset_tb", testbench, netlist_file, netlist)
     output, _, seconds = simulate(work, image, TIMEOUT_S, r"^DONE$")

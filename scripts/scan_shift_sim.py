@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from sim_cells import ROOT, Netlist, SimError, buffer_kind, build, netlist_source, plain_name, run_check, simulate  # noqa: E402
+from sim_cells import ROOT, SimError, buffer_kind, build, load_netlist, plain_name, run_check, simulate  # noqa: E402
 
 NAME = "scan_shift_sim"
 EXTRA_CYCLES = 64
@@ -162,15 +162,9 @@ def to_words(bits_by_chain, cycles):
 
 def main():
     os.chdir(ROOT)
-    netlist_path = Path(os.environ.get("CHECK_NETLIST", "build/flow/6_final.v"))
-    chains_path = Path(os.environ.get("CHECK_CHAINS", "build/flow/reports/scan_chains.txt"))
-    work = Path(os.environ.get("CHECK_WORK", "build/flow/sim/scan_shift"))
-    work.mkdir(parents=True, exist_ok=True)
-
-    chains = read_chains(chains_path)
+    chains = read_chains(Path(os.environ.get("CHECK_CHAINS", "build/flow/reports/scan_chains.txt")))
     lengths = [len(flops) for flops in chains]
-    netlist_file = netlist_source(netlist_path, work)
-    netlist = Netlist(netlist_file)
+    netlist_path, work, netlist_file, netlist = load_netlist("build/flow/sim/scan_shift")
 
     # Polarity counts the QN of every flop and any inverter between flops.
     # Where the trace breaks, every listed flop is taken to invert once.

@@ -73,6 +73,15 @@ def netlist_source(path, work):
     return verilog
 
 
+def load_netlist(default_work):
+    """Reads the netlist named by CHECK_NETLIST. Returns its path, the work folder, the Verilog file and the parse."""
+    netlist_path = Path(os.environ.get("CHECK_NETLIST", "build/flow/6_final.v"))
+    work = Path(os.environ.get("CHECK_WORK", default_work))
+    work.mkdir(parents=True, exist_ok=True)
+    netlist_file = netlist_source(netlist_path, work)
+    return netlist_path, work, netlist_file, Netlist(netlist_file)
+
+
 # ----------------------------------------------------------------------------
 # Netlist reader
 # ----------------------------------------------------------------------------

@@ -54,7 +54,7 @@ $(STAMPS)/2_2_pdn.md5: $(FLOW)/2_1_floorplan.odb flow/pdn.tcl $(SETUP) FORCE
 $(STAMPS)/3_1_global.md5: $(FLOW)/2_floorplan.odb flow/place.tcl flow/slice.tcl flow/scan.tcl flow/report.tcl $(SETUP) FORCE
 	$(stamp)
 
-$(STAMPS)/3_2_detail.md5: $(FLOW)/3_1_global.odb flow/detail.tcl flow/report.tcl $(SETUP) FORCE
+$(STAMPS)/3_2_detail.md5: $(FLOW)/3_1_global.odb flow/detail.tcl flow/legalize.tcl flow/report.tcl $(SETUP) FORCE
 	$(stamp)
 
 # ----------------------------------------------------------------------------

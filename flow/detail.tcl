@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/report.tcl
+source flow/legalize.tcl
 load_stage $build_dir/3_1_global.odb
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -26,29 +27,16 @@ repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
-# The legalizer slows to a crawl on partial blockages, and they only steer
-# global placement, so they are lifted for it and its check and put back
-# after.
-set keepouts {}
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-    set box [$blockage getBBox]
-    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
-    odb::dbBlockage_destroy $blockage
-  }
-}
-detailed_placement
-optimize_mirroring
+without_keepouts {
+  detailed_placement
+  optimize_mirroring
 
-# Legalization costs up to 60 ps on long select nets, which one more round
-# of repair and legalization wins back.
-estimate_parasitics -placement
-repair_timing -setup -max_utilization $repair_max_util -repair_tns $repair_tns_pct
-detailed_placement
-check_placement -verbose
-foreach keepout $keepouts {
-  lassign $keepout x0 y0 x1 y1 density
-  [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1] setMaxDensity $density
+  # Legalization costs up to 60 ps on long select nets, which one more round
+  # of repair and legalization wins back.
+  estimate_parasitics -placement
+  repair_timing -setup -max_utilization $repair_max_util -repair_tns $repair_tns_pct
+  detailed_placement
+  check_placement -verbose
 }
 global_connect
 

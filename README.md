@@ -83,8 +83,7 @@ on a core of 317.088 x 196.560 um (53.47%), in a die of 321.408 x
   straps over the tap network.
 - The trunk and SRAM clock nets are named like their buffers; the finish
   stage renames them for the netlist, and the clock-tree stage should name
-  them apart at its next rebuild. The clock-tree stage also keeps its own
-  copy of the legalization wrapper (`flow/legalize.tcl`) until then.
+  them apart at its next rebuild.
 - The design is above the specification's estimate of 47,000 placed cells
   even at `MIRROR_TAPS` = 1 (block specification, Section 12).
 - Five mutants of the earlier draw survive and are argued equivalent at

@@ -12,6 +12,20 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjust
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis gives each constant one tie cell. The TIELOx1 drove the unused
+# write-data bits of both coefficient macros and constant flop inputs in the
+# rotation and the scheduler, across the die: 1.6 ns of slew in runs 11 and
+# 12, which repair_design leaves alone on a tie net. Each load gets a tie
+# cell of its own beside it (373 at low, 4 at high).
+foreach tie [list $tie_lo $tie_hi] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # SLVT is held back until setup repair, so that only cells on failing paths

@@ -162,6 +162,8 @@ The records of the runs that decided something are in this folder:
 ``r03-rotation.rst``, ``r06-buffering.rst``, ``r07-placed.rst``,
 ``r08-clock-tree.rst``, ``r10-clock-tree.rst`` and ``r11-routed.rst``.
 ``checks-bad-input.rst`` shows the own checks failing on planted faults.
+``mutants.rst`` holds the surviving mutants of the sign-off draw and their
+equivalence proofs.
 The placed layout of run 7 is ``placed.png``, and the final layout of
 run 11 is ``final.png``. ``signoff.csv`` holds the figures of the whole
 sign-off run of run 11, written by ``signoff run --record``.

@@ -1,0 +1,169 @@
+.. ===========================================================================
+.. mutants.rst  Surviving mutants, traces and equivalence proofs
+.. ===========================================================================
+
+==========================================
+Surviving mutants and their proofs
+==========================================
+
+1 Result
+========
+
+The sign-off mutants check on commit 6635c0a (``signoff run
+signoff/snaefell_iqc.toml --only mutants -j 4 --out build/signoff/mutants``,
+22 December 2026) passed with the same five survivors as the earlier draw:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 174 s
+   all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)
+   control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+No survivor was killed and none was proved equivalent. Each is still argued
+equivalent from the RTL and from cycle traces. The formal runs either
+ran out of time or could not be built to show equivalence (Section 4).
+
+2 Survivors
+===========
+
+The table lists the five survivors with the source line in the present RTL.
+The earlier README cited the scheduler's release line as line 752. It is
+line 756 since the read ports took their own tone index registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - site
+     - change
+     - why no output changes
+   * - 5 (all)
+     - iqc_coef.sv:78
+     - ``!read_q.valid`` stuck at 1 in ``staging_free``
+     - a second prefetch can issue only when a request is pending in the
+       cycle after an issue or a tap read, and the scheduler sends one
+       request per group of 64 slots
+   * - 28 (all)
+     - iqc_scheduler.sv:245
+     - the early mirror term stuck at 1 in the look-ahead decode
+     - in group 0 of a pair the mirror lane reads word 0 at the lead step
+       and word 511 of A one step early, the same words that it reads later
+       in the RTL, and no other read reaches those ports in between
+   * - 95 (control)
+     - iqc_scheduler.sv:756
+     - ``stage[2].pair`` stuck at 0 as the select of ``output_use``
+     - the pair's own buffer never has ``output_use`` set while the pair
+       holds it, so clearing it at the pair's release changes nothing
+   * - 99 (control)
+     - iqc_coef.sv:261
+     - ``macro[0].copy`` stuck at 1 as the load of ``group_q``
+     - at ``MIRROR_TAPS`` = 1 the only write-back load of a group comes with
+       ``update_last``, and a configuration job waits for the network to be
+       idle, so ``group_q`` is not reloaded before it is used
+   * - 108 (control)
+     - iqc_window.sv:135
+     - ``window_start`` stuck at 1 in the mirror gate enable
+     - ``mirror_value`` changes only at the edge where the same step shifts
+       or merges the window, so the extra loads write the value already
+       held or are overwritten before the next valid slot
+
+3 Cycle traces
+==============
+
+Every survivor was simulated against the unmutated RTL in one Verilator
+model, with the bench driving both and every output compared at every edge
+(``s_axis_tready`` and ``m_axis_tvalid`` in every cycle, the output beat when
+valid). The mutated netlist and the renamed RTL came from the folder of the
+mutants run. All 12 bench runs showed 0 differences for each of the five
+survivors. The same comparison reported the first difference of a caught
+mutant (12, at cycle 353 of the backpressure run), so it does see a change.
+This comparison bench is not part of the project, and it adds no test.
+
+4 Formal runs
+=============
+
+``tests/mutants/prove.py`` (``make mutant-proofs``) writes each mutant as one
+edit of a copy of the RTL, reads both copies with read_slang at
+``MIRROR_TAPS`` = 1, and builds a miter of the two top levels that compares
+every output in every cycle from a start of zeros. ``tests/mutants/cut.py``
+turns every gated clock into a register enable (``scan_en`` held at 0), and
+cuts the SRAM macros and the modules named for the mutant out of the proof.
+Their outputs become inputs shared by both designs, and their inputs are
+compared like outputs. ABC then runs signal correspondence and PDR.
+
+The table gives the modules left out and the verdict of each run, with 480 s
+of processor time for each (PDR limited to 420 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - left out
+     - latches after correspondence
+     - verdict
+   * - 5, ``coef_staging_free``
+     - read ports, rotation, taps, sum
+     - 9,711
+     - undecided, PDR at frame 34
+   * - 28, ``scheduler_mirror_live``
+     - taps, sum
+     - 8,346
+     - undecided, PDR at frame 19
+   * - 95, ``scheduler_release``
+     - read ports, rotation, window, network
+     - 2,647
+     - undecided, PDR at frame 49
+   * - 99, ``coef_group_copy``
+     - read ports, rotation, taps, sum
+     - 9,711
+     - undecided, PDR at frame 39
+   * - 108, ``window_mirror_gate``
+     - read ports
+     - 9,344
+     - undecided, PDR at frame 4
+
+A first attempt on the whole block, with only the SRAM macros cut out, left
+13,075 latches after correspondence. Its bounded check stopped at its limit
+of 20 frames and the run ended undecided after 900 s, even for a mutant that
+stops the mirror window, because no symbol reaches the output in fewer than
+about 4,100 cycles. The whole block is therefore out of reach for these
+proofs.
+
+Mutant 28 cannot be proved with the symbol buffers cut out, even with more
+time. It moves two buffer reads one step earlier, and the cut compares the
+macro pins in every cycle. Its proof would need the buffer contents.
+
+The script was run once on a bad input, ``bad_ready``, in which
+``s_axis_tready`` no longer waits for the tap clear after reset. It failed
+as it should:
+
+.. code-block:: text
+
+   NOT EQUIVALENT bad_ready: Output 0 of miter "miter" was asserted in frame 5.
+
+5 Commands
+==========
+
+.. code-block:: text
+
+   signoff run signoff/snaefell_iqc.toml --only mutants -j 4 --out build/signoff/mutants
+   signoff run signoff/snaefell_iqc.toml --only design,bench,coverage -j 4 --out build/signoff/bench
+   PROOF_SECONDS=480 python3 tests/mutants/prove.py coef_staging_free
+   PROOF_SECONDS=480 python3 tests/mutants/prove.py scheduler_mirror_live
+   PROOF_SECONDS=480 python3 tests/mutants/prove.py scheduler_release
+   PROOF_SECONDS=480 python3 tests/mutants/prove.py coef_group_copy
+   PROOF_SECONDS=480 python3 tests/mutants/prove.py window_mirror_gate
+   PROOF_SECONDS=90 python3 tests/mutants/prove.py bad_ready
+
+The design, bench and coverage checks passed on the same commit: bench 15
+of 15 items, 1.0627 Gtones/s, latency 15 cycles, 99.76% of lines and 98.84%
+of branches covered.
+
+6 Open
+======
+
+The five survivors stay unproved. A proof of 5, 95 and 99 needs longer PDR
+runs or invariants written for the scheduler's job queue and step pipeline.
+A proof of 28 and 108 needs the symbol buffers and the tap network inside
+the proof. No bench run was added, because no stimulus was found that makes
+any of them differ from the RTL.

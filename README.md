@@ -36,7 +36,7 @@ an hour. One uninterrupted `make signoff` has not been made yet.
 | latency, last tone in to first tone out | 17 cycles at most | 15 cycles | signoff bench |
 | bench on RTL, synthesized and final netlist | all pass | pass (bench 15 of 15 items, gatesim 24 of 24) | signoff bench, gatesim |
 | coverage, lines and branches | 90% each | 99.76% lines, 98.84% branches | signoff coverage |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% of 30, 85% of 20 (survivors 95, 99, 108 listed by signoff) | signoff mutants |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% of 30, 85% of 20 (survivors 5, 28, 95, 99 and 108, none proved) | signoff mutants, `build/signoff/mutants` on 22 December 2026 at commit 6635c0a |
 | equivalence, final netlist to synthesis and to RTL | proved | pass (5 of 30,892 RTL points by 20,000 random cycles) | signoff equiv, rtl |
 | placed cells | about 47,000 (estimate) | 62,291 routed, 53,251 synthesized | run 11, block specification Section 12 |
 | setup slack, SS, 5% OCV, extracted | 0 | -45.2 ps, 3 of 21,379 endpoints | signoff slack |
@@ -86,10 +86,15 @@ on a core of 317.088 x 196.560 um (53.47%), in a die of 321.408 x
   them apart at its next rebuild.
 - The design is above the specification's estimate of 47,000 placed cells
   even at `MIRROR_TAPS` = 1 (block specification, Section 12).
-- Five mutants of the earlier draw survive and are argued equivalent at
-  `MIRROR_TAPS` = 1 from the RTL and from cycle traces, not proved
-  (iqc_coef.sv:78, :261, iqc_window.sv:135, iqc_scheduler.sv:245, :752).
-  The present draw passes.
+- Five mutants survive the sign-off draw of 22 December 2026 (mutants run
+  in `build/signoff/mutants` at commit 6635c0a, numbers 5, 28, 95, 99 and
+  108 at iqc_coef.sv:78 and :261, iqc_window.sv:135 and iqc_scheduler.sv:245
+  and :756). They are the five of the earlier draw. None of them changed any
+  output in any cycle of the 12 bench runs, and none is proved equivalent.
+  The formal runs of `make mutant-proofs` ended undecided, and mutant 28
+  moves two symbol-buffer reads, which a proof with the SRAMs cut out counts
+  as a change (run record "Surviving mutants and their proofs", Section 4).
+  The draw passes both bars with them.
 - The Booth helper functions in the package use output arguments, which
   Icarus rejects, so an Icarus simulation needs a netlist.
 
@@ -123,5 +128,6 @@ hours on 8 threads and about 30 GB of memory in detailed routing.
 | `make cts`, `grt`, `route`, `eco`, `finish` | trunk, quadrant clock tree and repair; global route and repair at global route; detailed route; extraction in a session of its own and the timing ECO with incremental routing; fill, DEF, GDS, netlist and picture |
 | `make views` | GDS, abstract LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and SDC in build/flow/views |
 | `make signoff` | the whole flow to GDS, the own checks on the final block (utilization, SLVT share, pins, macros, layers, chains, clock insertion and skew, slice sites, scan shift and four-state reset simulations), the views, and the whole `signoff run`; it fails if any of them fails. `SIGNOFF_FLAGS=--record` records the figures in runs/signoff.csv |
+| `make mutant-proofs` | equivalence proofs of the surviving mutants against the RTL, one miter each, undecided ones reported as such |
 | `python3 model/make_cases.py` | regenerates the bench vectors in tests/cases |
 | `python3 -m pytest -q model` | the model's own tests |

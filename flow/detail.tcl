@@ -9,7 +9,6 @@ load_stage $build_dir/3_1_global.odb
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjust
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Tie cells
@@ -30,6 +29,7 @@ foreach tie [list $tie_lo $tie_hi] {
 # ----------------------------------------------------------------------------
 # SLVT is held back until setup repair, so that only cells on failing paths
 # get it.
+estimate_parasitics -placement
 set_dont_use $slvt_cells
 buffer_ports
 repair_design

@@ -165,10 +165,11 @@ longest branches reach the SRAM clock pins at the north and south edges,
 about 465 um of wire from the pin, so the upper tree uses SLVT buffers on M6
 and M7.
 
-A trunk of ``BUFx16f`` buffers, at most 100 um apart, runs from the pin north
-through the first channel and east along the band to the root, a
-``BUFx24`` at the centre of the extent of the tree's sinks (about 162, 100
-um). With the pin at the corner, every path of a balanced tree then runs the
+The trunk runs from the pin north through the first channel and east along
+the band to the root, a ``BUFx24`` at the centre of the extent of the tree's
+sinks (about 161, 100 um). A ``BUFx24`` beside the pin drives the whole
+255 um to the root on a wide rule, where run 12 spent 100 ps in three
+``BUFx16f`` stages at the minimum width. With the pin at the corner, every path of a balanced tree then runs the
 trunk and about half the extent, about 510 um in all, which is the least
 that the farthest sinks in the north-east need anyway. The fix of DR-9
 (design review) put the root in the centre band; the extent's centre lies in
@@ -180,15 +181,19 @@ run 10 and in run 11 (``runs/r10-clock-tree.rst``). Each level splits its quadra
 into four and puts a ``BUFx24`` at the centroid of each quadrant's sinks;
 three such levels lead to the taps. In each last-level quadrant the drivers
 (clock gates, SRAM clock buffers and one ``BUFx12f`` leaf buffer for each
-cluster of at most 16 ungated registers) are split into groups of at most
-eight, each fed by a ``BUFx24`` tap at its centroid. Every clock gate is
-first cloned so that each copy drives at most 16 registers within 40 um
-(width plus height) directly, and every gate and clone is
+cluster of at most 12 ungated registers) are split into groups of at most
+six, each fed by a ``BUFx24`` tap at its centroid. A last-level buffer whose
+quadrant would need more than eight taps is replaced by one buffer for each
+of its four quadrants, at the same depth. Every clock gate is first cloned
+so that each copy drives at most 12 registers within 30 um (width plus
+height) directly, and every gate and clone is
 ``ICGx8DC_ASAP7_75t_SL``, so that a gated register sits behind one gate as an
 ungated one sits behind one leaf buffer, at the same depth. The SRAM clock
 pins are taken off the clock before the tree and each gets a ``BUFx12f``
-beside its pin at the leaf level. The trunk and the two upper levels take
-twice the width and spacing on M6 and M7. Nets are named after their
+beside its pin at the leaf level. The trunk and the two upper levels take a
+160 nm rule on M6 and M7 at twice the minimum spacing: the deck allows only
+odd multiples of the 32 nm minimum width there, and the technology LEF's
+width table lists 160 nm as the first wide width. Nets are named after their
 driver with the suffix ``_net``.
 
 Clock gates are instances of ``iqc_clock_gate`` (``ICGx1_ASAP7_75t_L``, test
@@ -204,8 +209,12 @@ cleared in 64 cycles.
 
 Every flop is a scan flop. The flow swaps the flops after floorplan and
 stitches 8 chains by location after global placement, with the scan pins on
-the south edge east of the macro field. Chains invert, because ``SDFH`` has
-only QN. Scan shift runs at 100 MHz.
+the south edge east of the macro field. Once the tree is built, each chain
+is stitched again over the same flops, leaf by leaf and tap by tap, so that
+a shift path crosses clock branches only between taps. Stitched by location
+alone, 2,269 of the tree stage's 2,476 hold buffers sat on shift paths
+(``runs/r13-tree.rst``). Chains invert, because ``SDFH`` has only QN. Scan
+shift runs at 100 MHz.
 
 The block is one level, so flat timing across a hierarchy does not apply:
 sign-off times the whole block at once.
@@ -275,9 +284,12 @@ Signals use M1 to M7. Macro halos are 2 um.
 7.1 RTL freeze and outline
 --------------------------
 
-The RTL is frozen at commit a142dbc, the last change to ``rtl/``, which every
-run from run 7 on has used. Later RTL changes need a reason from a report, a
-review or a failing test, named in the commit. The outline that the frozen
+The RTL was frozen at commit a142dbc, which every run from run 7 to run 12
+used. Later RTL changes need a reason from a report, a review or a failing
+test, named in the commit. One has been made since: at commit 6635c0a each
+read port keeps its own copy of the tone indexes, loaded from scheduler
+stage 1, because run 12's worst setup path ran from the one shared index
+register across the band to all eight ports. Latency is unchanged. The outline that the frozen
 synthesis gives at 54% is fixed with it, counted as (standard cells +
 macros) / core:
 
@@ -303,8 +315,11 @@ macros) / core:
 Rails are on M1 and M2. The main mesh is M8 (horizontal) and M9 (vertical),
 1.6 um straps at a 10.8 um pitch for each rail pair, with the block's supply
 pins on M9. Run 11, at a 21.6 um pitch, dropped 3.17% on VDD; M8 and M9
-carry no signals, so the pitch was halved. M5 straps over each macro join its M4
-supply pins, and M5 and M6 stitches carry the rails up to M8. The
+carry no signals, so the pitch was halved. M5 straps over each macro join its
+M4 supply pins. M5 stitches (0.12 um at 5.4 um for each rail), M6 stitches
+(0.288 um at 10.8 um) and M7 straps (0.544 um at 21.6 um) carry the rails up
+to M8. The M5 stitches alone feed the thin rails, and at 10.8 um run 12
+dropped 3.66% on VSS in a channel, so their pitch was halved. The
 specification limits static IR drop to 3% per rail, with 1.2 mW for each
 256x256 macro and 0.6 mW for each 64x256 macro, fed at the M9 pins.
 

@@ -154,6 +154,30 @@ iterations the run 9 placement routes globally with no overflow
      - 9,423
      - first routed block: 0 router violations, ECO held back; sign-off
        figures in ``signoff.csv``
+   * - 12
+     - clean clone, ``make route`` at db30761, ECO and finish at 56c7367
+       (``r12-routed.rst``)
+     - routed, ECO applied, whole sign-off run by hand
+     - -13.9
+     - not recorded
+     - +8.3 (FF)
+     - 0
+     - 63,350
+     - 9,921
+     - quadrant tree: skew 63.3 ps meets 80 ps, insertion 354.7 ps; DRC
+       fails on the twice-minimum clock rule (M6.W.3, M7.W.3)
+   * - 13
+     - working tree, RTL 6635c0a, three versions of the tree stage
+       (``r13-tree.rst``)
+     - clock tree (placement estimate)
+     - +1.9
+     - 0.0
+     - +6.4
+     - not run
+     - 58,194
+     - 9,837
+     - one trunk stage on a 160 nm rule, lighter leaves; chains restitched
+       by clock branch take the tree's hold buffers from 2,476 to 295
 
 2 Records
 =========

@@ -45,3 +45,80 @@ bits unknown), the ``m_axis_tvalid`` register without its reset (unknown at
 itself (``r11-routed.rst``) and, on a database with no routed clock, with
 ``no routed clock nets``.
 
+
+The view checks of ``make views`` were run on the views of a trial build,
+in which the clock-tree database (placed, no routing) stood in for the final
+database, with placement-estimated parasitics (``VIEWS_ESTIMATE=1``). All
+of them passed there. ``tests/cases/bad_views.py`` then copied the views
+and planted these faults: ``m_axis_tvalid`` moved 1 um north in the LEF and
+its M3 obstruction removed, the setup arc of ``s_axis_tvalid`` removed from
+the SS model and its ``VDD`` made a plain pin, one flop of an unknown cell
+and ``scan_out[7]`` dropped in the netlist, one slice register renamed, the
+second half of the nets cut from the FF SPEF, the clock of the functional
+SDC set to 1000 ps and the reason of its hold exception removed, and one
+coefficient SRAM taken out of the GDS. Every check failed on its copy and
+exited non-zero:
+
+.. code-block:: text
+
+   FAIL view_gds: 1 problems in build/flow/bad_views/snaefell_iqc.gds
+   FAIL view_gds: build/flow/bad_views/snaefell_iqc.gds differs from the sign-off stream build/flow/6_final.gds
+   FAIL view_lef: 2 differences between build/flow/bad_views/snaefell_iqc.lef and the database
+   FAIL view_liberty ss: 2 problems in build/flow/bad_views/snaefell_iqc_ss.lib
+   FAIL view_netlist: 2 problems in build/flow/bad_views/snaefell_iqc.v
+   FAIL view_sites: 1 of 2959 sites wrong in build/flow/bad_views/snaefell_iqc_slice_sites.txt
+   FAIL view_spef ff: 31053 connected drivers without parasitics in build/flow/bad_views/snaefell_iqc_ff.spef
+   FAIL view_sdc func: 2 problems in build/flow/bad_views/snaefell_iqc_func.sdc
+
+The first GDS line comes from the faulty copy given as its own sign-off
+stream, the second from the same copy against the real stream. The timing
+check was given the wrong corner's model: the TT model against flat timing
+at SS, and the SS model against flat timing at FF.
+
+.. code-block:: text
+
+   setup input   m_axis_tready               9.4      101.1     91.8  over 5.0 ps
+   setup output  s_axis_tready              32.1      214.3    182.3  over 5.0 ps
+   FAIL view_timing ss: 10 of 10 setup slacks differ from flat timing by more than 5.0 ps
+   hold  input   s_axis_tdata[3]             3.7      -20.2    -24.0  over 5.0 ps
+   hold  output  m_axis_tdata[19]           46.7      251.4    204.7  over 5.0 ps
+   FAIL view_timing ff: 10 of 10 hold slacks differ from flat timing by more than 5.0 ps
+
+With a missing file every view check failed with ``no file`` (``no
+database`` for the LEF check), and the flat timing step with ``FAIL
+view_flat ss: no file``. The first version of the SPEF check stopped with a
+Tcl error on an unannotated port and gave no verdict, which the make target
+reports as ``FAIL view_spef_ff: no verdict``; the check now looks the port
+up as a pin.
+
+On the same trial build the timing check also failed on the models that
+the previous ``flow/views.tcl`` writes (same database, same SPEF). The
+writer leaves the derates out of the setup and hold margins, so the inputs
+came out 17.7 to 28.6 ps optimistic at SS, and its clock-to-output tables
+count the wire inside the block as load and carry the latest arrival at
+every corner, so the outputs missed by up to 43.2 ps. With the margins
+measured again from the derated paths, the clock driver taken off, each
+clock-to-output table moved through the measured arrival at 10 fF and the
+earliest arrival in the FF view, the largest difference is 1.8 ps at SS
+(setup) and 3.1 ps at FF (hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner and check
+     - previous views (ps)
+     - views of this flow (ps)
+   * - SS setup, worst five inputs
+     - 17.7 to 28.6
+     - 1.4
+   * - SS setup, worst five outputs
+     - 38.0 to 43.2
+     - 1.5 to 1.8
+   * - FF hold, worst five inputs
+     - 17.9 to 18.0
+     - 3.1
+   * - FF hold, worst five outputs
+     - 25.2 to 25.3
+     - 1.7
+
+The routed database has not been through these checks yet.

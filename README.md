@@ -105,6 +105,7 @@ on a core of 317.088 x 196.560 um (53.47%), in a die of 321.408 x
 | doc/plan.rst | specification, architecture, budgets, floorplan, clocking, size |
 | doc/interface.rst | ports, framing, arithmetic, configuration, ordering, reset |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
+| doc/integration.rst | the hard block in the SoC: outline, orientation, pins, clock, port budgets, power, scan, reset, views |
 | runs/ | table of flow runs, records of the runs that decided something |
 
 ## Tools
@@ -126,7 +127,7 @@ hours on 8 threads and about 30 GB of memory in detailed routing.
 | `make place` | synthesis, floorplan, power grid, scan swap, placement, scan stitching and repair |
 | `make checks` | the own floorplan and scan checks on the placed database |
 | `make cts`, `grt`, `route`, `eco`, `finish` | trunk, quadrant clock tree and repair; global route and repair at global route; detailed route; extraction in a session of its own and the timing ECO with incremental routing; fill, DEF, GDS, netlist and picture |
-| `make views` | GDS, abstract LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and SDC in build/flow/views |
+| `make views` | GDS, abstract LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF, functional and shift SDC and slice sites in build/flow/views, then one check of each view: LEF pins against the database, model arcs, netlist, sites, SPEF, SDC, GDS, and the model's port slacks against flat timing at SS (setup) and FF (hold) |
 | `make signoff` | the whole flow to GDS, the own checks on the final block (utilization, SLVT share, pins, macros, layers, chains, clock insertion and skew, slice sites, scan shift and four-state reset simulations), the views, and the whole `signoff run`; it fails if any of them fails. `SIGNOFF_FLAGS=--record` records the figures in runs/signoff.csv |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants against the RTL, one miter each, undecided ones reported as such |
 | `python3 model/make_cases.py` | regenerates the bench vectors in tests/cases |

@@ -9,19 +9,23 @@ Surviving mutants and their proofs
 1 Result
 ========
 
-The sign-off mutants check on commit 6635c0a (``signoff run
-signoff/snaefell_iqc.toml --only mutants -j 4 --out build/signoff/mutants``,
-22 December 2026) passed with the same five survivors as the earlier draw:
+The sign-off mutants check on commit f71f71c (``signoff run
+signoff/snaefell_iqc.toml --only mutants -j 3 --out build/signoff/mutants``,
+22 December 2026) passed with the same five survivors as the earlier
+runs:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 174 s
+   PASS  mutants      2 of 2 items passed, 230 s
    all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)
    control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
 
 No survivor was killed and none was proved equivalent. Each is still argued
 equivalent from the RTL and from cycle traces. The formal runs either
 ran out of time or could not be built to show equivalence (Section 4).
+A check of internal behaviour catches 108, and one for 99 fails on that
+mutant in the RTL, but the sign-off rules keep both out of the bench
+(Section 6).
 
 2 Survivors
 ===========
@@ -146,8 +150,8 @@ as it should:
 
 .. code-block:: text
 
-   signoff run signoff/snaefell_iqc.toml --only mutants -j 4 --out build/signoff/mutants
-   signoff run signoff/snaefell_iqc.toml --only design,bench,coverage -j 4 --out build/signoff/bench
+   signoff run signoff/snaefell_iqc.toml --only mutants -j 3 --out build/signoff/mutants
+   signoff run signoff/snaefell_iqc.toml --only design,bench,coverage -j 3 --out build/signoff/bench
    PROOF_SECONDS=480 python3 tests/mutants/prove.py coef_staging_free
    PROOF_SECONDS=480 python3 tests/mutants/prove.py scheduler_mirror_live
    PROOF_SECONDS=480 python3 tests/mutants/prove.py scheduler_release
@@ -155,15 +159,114 @@ as it should:
    PROOF_SECONDS=480 python3 tests/mutants/prove.py window_mirror_gate
    PROOF_SECONDS=90 python3 tests/mutants/prove.py bad_ready
 
-The design, bench and coverage checks passed on the same commit: bench 15
-of 15 items, 1.0627 Gtones/s, latency 15 cycles, 99.76% of lines and 98.84%
-of branches covered.
+The design, bench and coverage checks passed on commit f71f71c: bench 15
+of 15 items, 1.0627 Gtones/s, latency 15 cycles, 99.76% of lines and
+98.84% of branches covered, 3.8 s of simulation for the 12 runs.
+The proofs were not run again on that commit.
 
-6 Open
+6 Internal checks
+=================
+
+The survivors change no output, so a sharper bench check has to watch the
+block's inside. Two properties of the intended design were written for the
+survivors of the control draw and tried in a copy of the testbench that was
+not committed. The table gives each property, its form and its result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - property
+     - form in the trial testbench
+     - result
+   * - 108
+     - The mirror window's clock gate is open only in a cycle that brings a
+       window step. It is checked during the 64-cycle tap clear after reset,
+       when no job can have been accepted (Snaefell-IQC interface,
+       Section 8).
+     - checker bound to every ``ICGx1_ASAP7_75t_L``, active on the
+       instance whose path holds ``u_window.u_mirror_gate``, sampled at the
+       falling edge
+     - holds in all 12 runs on the RTL; caught in the mutants check
+       (run ``test=reset,seed=2``)
+   * - 99
+     - The write-back group (``group_q``) of each coefficient macro is
+       reloaded only at the copy that ends the error pass of a pair group.
+     - checker bound to ``iqc_coef``, one for each macro
+     - holds in all 12 runs on the RTL; fails on the mutant written into a
+       copy of the RTL, but cannot reach the mutant in the mutants check
+   * - 95
+     - none
+     - none
+     - The mutant also clears ``output_use`` of the pair's B buffer at the
+       pair's release. That bit is already clear, because the buffer was
+       free when B was created and stays held by ``pair_use``, so no
+       register differs in any cycle.
+
+The gate checker stopped mutant 108 in the trial mutants check:
+
+.. code-block:: text
+
+   %Error: snaefell_iqc_tb.sv:965: Assertion failed in snaefell_iqc_tb.dut.u_window.u_mirror_gate.u_icg.gate_check: mirror window gate open during the tap clear after reset
+
+The group checker was seen to fail in a Verilator build outside sign-off,
+from a copy of the RTL in which macro 0 loads ``group_q`` at every edge of
+its write register gate. The calibration run stopped at 15,654 ns with
+"write-back group reloaded without a copy". The config and workload runs
+passed on that copy.
+
+The sign-off design check refuses both forms, because the same bench must
+also run on the synthesized and final netlists:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 4 s
+           fail bench/inside: 3 places where the bench reaches inside the design: tb/snaefell_iqc_tb.sv:971 bind ICGx1_ASAP7_75t_L, tb/snaefell_iqc_tb.sv:995 bind iqc_coef, tb/snaefell_iqc_tb.sv:996 bind iqc_coef
+
+Its rule matches every ``bind`` and every reference through ``dut``, so no
+hierarchical form is accepted. The mutants check also simulates the
+mutants in one flattened netlist in which every internal net is renamed.
+Only kit cells and macros keep their instance names there, so a bind on a
+kit cell is the only form that can see a mutant, and ``group_q`` cannot be
+reached at all. The checks were therefore not committed, and the bench is
+unchanged.
+
+The table compares the committed bench with the trial bench in the mutants
+check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all
+     - control
+     - survivors
+   * - committed (``build/signoff/mutants``)
+     - 93.3%, 28 of 30
+     - 85%, 17 of 20
+     - 5, 28, 95, 99, 108
+   * - trial, both checkers (``build/signoff/trial-mutants``)
+     - 93.3%, 28 of 30
+     - 90%, 18 of 20
+     - 5, 28, 95, 99
+
+The trial's design, bench and coverage run is in
+``build/signoff/trial-bench``. Its gate checker had the same condition but
+formatted its instance path at every edge, and the 12 runs took 329 s
+(3.8 s without it). The form used in the trial mutants check formats the
+path once. Its unmutated runs (24 starts) took 15.9 s there, against
+10.7 s with the committed bench.
+
+No property was tried for 5 and 28. Mutant 28 moves two symbol-buffer
+reads, which only a bind on the macro could see. Mutant 5 would add a
+coefficient read that the argument of Section 2 finds unreachable.
+
+7 Open
 ======
 
 The five survivors stay unproved. A proof of 5, 95 and 99 needs longer PDR
 runs or invariants written for the scheduler's job queue and step pipeline.
 A proof of 28 and 108 needs the symbol buffers and the tap network inside
 the proof. No bench run was added, because no stimulus was found that makes
-any of them differ from the RTL.
+any of them differ from the RTL, and the checks of Section 6 are refused by
+the design check.

@@ -36,7 +36,7 @@ an hour. One uninterrupted `make signoff` has not been made yet.
 | latency, last tone in to first tone out | 17 cycles at most | 15 cycles | signoff bench |
 | bench on RTL, synthesized and final netlist | all pass | pass (bench 15 of 15 items, gatesim 24 of 24) | signoff bench, gatesim |
 | coverage, lines and branches | 90% each | 99.76% lines, 98.84% branches | signoff coverage |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% of 30, 85% of 20 (survivors 5, 28, 95, 99 and 108, none proved) | signoff mutants, `build/signoff/mutants` on 22 December 2026 at commit 6635c0a |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% of 30, 85% of 20 (survivors 5, 28, 95, 99 and 108, none proved) | signoff mutants, `build/signoff/mutants` on 22 December 2026 at commit f71f71c |
 | equivalence, final netlist to synthesis and to RTL | proved | pass (5 of 30,892 RTL points by 20,000 random cycles) | signoff equiv, rtl |
 | placed cells | about 47,000 (estimate) | 62,291 routed, 53,251 synthesized | run 11, block specification Section 12 |
 | setup slack, SS, 5% OCV, extracted | 0 | -45.2 ps, 3 of 21,379 endpoints | signoff slack |
@@ -87,14 +87,22 @@ on a core of 317.088 x 196.560 um (53.47%), in a die of 321.408 x
 - The design is above the specification's estimate of 47,000 placed cells
   even at `MIRROR_TAPS` = 1 (block specification, Section 12).
 - Five mutants survive the sign-off draw of 22 December 2026 (mutants run
-  in `build/signoff/mutants` at commit 6635c0a, numbers 5, 28, 95, 99 and
-  108 at iqc_coef.sv:78 and :261, iqc_window.sv:135 and iqc_scheduler.sv:245
-  and :756). They are the five of the earlier draw. None of them changed any
-  output in any cycle of the 12 bench runs, and none is proved equivalent.
-  The formal runs of `make mutant-proofs` ended undecided, and mutant 28
-  moves two symbol-buffer reads, which a proof with the SRAMs cut out counts
-  as a change (run record "Surviving mutants and their proofs", Section 4).
-  The draw passes both bars with them.
+  in `build/signoff/mutants` at commit f71f71c, 230 s, numbers 5, 28, 95,
+  99 and 108 at iqc_coef.sv:78 and :261, iqc_window.sv:135 and
+  iqc_scheduler.sv:245 and :756). They are the five of the earlier
+  mutants runs. None of them changed any output in any cycle of the 12 bench
+  runs, and none is proved equivalent. The formal runs of
+  `make mutant-proofs` ended undecided, and mutant 28 moves two
+  symbol-buffer reads, which a proof with the SRAMs cut out counts as a
+  change (run record "Surviving mutants and their proofs", Section 4).
+  Checks of internal behaviour were tried for 99 and 108 in a trial
+  testbench. A checker bound to the mirror window's clock gate catches 108
+  (control 90% of 20 in that trial), and a checker of the coefficient
+  write-back group fails on 99 written into the RTL. The design check
+  refuses both (bench/inside), and the mutants check simulates a flattened
+  netlist with renamed internal nets, so neither went into the bench.
+  Mutant 95 changes no register at all and has no property (same record,
+  Section 6). The draw passes both bars with the five.
 - The Booth helper functions in the package use output arguments, which
   Icarus rejects, so an Icarus simulation needs a netlist.
 

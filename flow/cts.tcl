@@ -22,8 +22,8 @@ set root_buffer       BUFx24_ASAP7_75t_SL
 set clock_gate_cell   ICGx8DC_ASAP7_75t_SL
 set gate_fanout       12
 set gate_span         30.0
-set wide_width        0.160
-set wide_spacing      0.064
+set rule_width        0.032
+set rule_spacing      0.064
 set tree_setup_margin 5
 set tree_hold_margin  10
 
@@ -202,8 +202,8 @@ proc nearest_row_point {x y} {
 # drives a short wire. The path north to the root's row and then east along
 # the band is cut into equal segments of at most trunk_spacing, with a buffer
 # at the end of each. A site with no row near it (over a macro) is left to
-# the wire. On the wide rule one BUFx24 drives the whole 255 um to the root,
-# where run 12 spent 63 ps in two more trunk stages at the minimum width.
+# the wire. One BUFx24 drives the whole 255 um to the root, where run 12
+# spent 100 ps in three trunk stages.
 lassign [nearest_row_point $pin_x $pin_y] distance start_x start_y
 set sites [list [list $start_x $start_y]]
 set rise     [expr {abs($root_y - $start_y)}]
@@ -269,19 +269,21 @@ set made [ctree::build $root_net $sram_pins]
 puts "CTS: quadrant tree of depth $ctree::depth, [llength $made] buffers"
 restitch_by_clock $report_dir/scan_chains.txt
 
-# The trunk and the two upper levels carry the long wires, on a wide rule on
-# M6 and M7. The deck allows only odd multiples of the 32 nm minimum width
-# there (M6.W.3, M7.W.3), and the technology LEF's width table lists 160 nm
-# as the first wide one, so the rule takes 160 nm, a fifth of the
-# resistance, at twice the spacing.
-create_ndr -name clock_wide -width [list M6 $wide_width M7 $wide_width] \
-  -spacing [list M6 $wide_spacing M7 $wide_spacing]
-set rule [$block findNonDefaultRule clock_wide]
-set wide_nets [concat [lmap inst $trunk { [$inst findITerm Y] getNet }] $ctree::upper_nets]
-foreach net $wide_nets {
+# The trunk and the two upper levels carry the long wires, at the minimum
+# width and twice the spacing on M6 and M7. Twice the width broke M6.W.3 and
+# M7.W.3 in run 12 (the deck allows only odd multiples of 32 nm). In run 14
+# a 160 nm rule extracted at 13.3 ohm/um, the minimum width's figure, since
+# the kit's extraction rules hold one width, so it gained nothing, and it
+# met a neighbour at the rule's 64 nm where the LEF wants 72 nm beside a
+# wide wire.
+create_ndr -name clock_spaced -width [list M6 $rule_width M7 $rule_width] \
+  -spacing [list M6 $rule_spacing M7 $rule_spacing]
+set rule [$block findNonDefaultRule clock_spaced]
+set rule_nets [concat [lmap inst $trunk { [$inst findITerm Y] getNet }] $ctree::upper_nets]
+foreach net $rule_nets {
   $net setNonDefaultRule $rule
 }
-puts "CTS: [llength $wide_nets] trunk and upper tree nets on the wide rule"
+puts "CTS: [llength $rule_nets] trunk and upper tree nets at twice the spacing"
 legalize {1500 300}
 
 # ----------------------------------------------------------------------------

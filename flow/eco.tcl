@@ -15,6 +15,7 @@ set cts_upper_layers M6-M7
 # at SS rather than to a bare zero.
 set eco_setup_margin 20
 set eco_hold_margin  8
+set eco_slew_buffer  BUFx6f_ASAP7_75t_R
 
 set ::clock_tree_built 1
 load_stage $build_dir/5_route.odb
@@ -91,6 +92,45 @@ set_dont_use $slvt_cells
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_util
 unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Slew left by repair
+# ----------------------------------------------------------------------------
+# repair_design judges a routed net by wire load once the extraction is
+# read, and leaves slice registers at their size, so in run 14 eight pins
+# stayed over the limit on nets that the router had taken two to four times
+# their length. Each such net gets a buffer beside its driver, and its wires
+# are routed again below.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set slew_nets {}
+foreach line [split $slew_report \n] {
+  if {[regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {[llength $pin] == 0} {
+      utl::error FLW 62 "ECO: slew report names $pin_name, which is no pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      dict set slew_nets [get_full_name $net] 1
+    }
+  }
+}
+set slew_buffers 0
+foreach net_name [dict keys $slew_nets] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  incr slew_buffers
+  insert_buffer -net [get_nets [string map {[ \\[ ] \\]} $net_name]] -buffer_cell $eco_slew_buffer \
+    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+    -buffer_name eco_slew_$slew_buffers -net_name eco_slew_${slew_buffers}_net
+}
+puts "ECO: $slew_buffers buffers on [dict size $slew_nets] nets over the slew limit after repair"
 
 # Cells that the repair left alone are locked, so that legalization moves
 # only new and resized ones.

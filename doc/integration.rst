@@ -106,8 +106,8 @@ pins lie east of the macro field, clear of the symbol-buffer SRAMs.
 =======
 
 ``clk`` enters on the west edge, 6.156 um above the southwest corner, where
-the baseband clock spine ends beside the FFT. A trunk of ``BUFx16f``
-buffers carries it north through the first channel and east along the band
+the baseband clock spine ends beside the FFT. A ``BUFx24`` beside the
+pin drives the trunk north through the first channel and east along the band
 to the root at the centre of the sinks' extent, from where the block's own
 quadrant tree reaches every register and SRAM clock pin. The pin sees one
 trunk buffer and its wire (Liberty pin capacitance of the clock).
@@ -227,7 +227,7 @@ The table gives the strap positions (left edges).
 
 Inside the block, M8 carries the horizontal half of the mesh (1.6 um straps
 at 10.8 um), M5, M6 and M7 stitch down to the M1 and M2 rails (0.12 um at
-10.8 um, 0.288 um at 10.8 um, 0.544 um at 21.6 um), and M5 straps at
+5.4 um, 0.288 um at 10.8 um, 0.544 um at 21.6 um), and M5 straps at
 2.16 um feed the SRAM supply pins on M4. M8 and M9 carry no signals.
 
 .. list-table::
@@ -250,7 +250,8 @@ at 10.8 um), M5, M6 and M7 stitch down to the M1 and M2 rails (0.12 um at
 ======
 
 The block has 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
-stitched by location after placement. Every flip-flop is a scan flop with
+stitched by location after placement and again, over the same flops, leaf
+by leaf of the clock tree once the tree is built. Every flip-flop is a scan flop with
 an inverting output, so a chain with an odd number of flops delivers the
 complement of what was shifted in. Shift runs at 100 MHz.
 

@@ -178,6 +178,19 @@ iterations the run 9 placement routes globally with no overflow
      - 9,837
      - one trunk stage on a 160 nm rule, lighter leaves; chains restitched
        by clock branch take the tree's hold buffers from 2,476 to 295
+   * - 14
+     - ``make signoff``, clean clone, commit a3b94bf (``r14-closure.rst``);
+       two earlier starts stopped in placement
+     - routed, ECO, whole sign-off run
+     - +20.4
+     - 0.0
+     - +8.2 (FF)
+     - 0
+     - 60,139
+     - 9,852
+     - slack, clocks and ir pass; 8 slew pins on detoured nets, 3 V1.S.2 at
+       ICGx8DC pin access, 1 M6 spacing marker beside the 160 nm clock
+       rule, insertion 351.6 ps
 
 2 Records
 =========

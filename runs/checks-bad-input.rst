@@ -45,6 +45,20 @@ bits unknown), the ``m_axis_tvalid`` register without its reset (unknown at
 itself (``r11-routed.rst``) and, on a database with no routed clock, with
 ``no routed clock nets``.
 
+The hold-buffer count (``scripts/hold_buffers.tcl``), which reports rather
+than judges, fails where it finds nothing to count or no database. On the
+placed database of the working tree, which has no hold buffers yet, and on
+a path with no database:
+
+.. code-block:: text
+
+   FAIL hold_buffers: 0 hold buffers in 0 strings, see /tmp/hb_place.txt
+   FAIL hold_buffers: no database (CHECK_DB=/nonexistent.odb)
+
+The view checks passed on the views that the current ``flow/views.tcl``
+wrote from run 14's final database, in a scratch folder, one session a
+corner (``r14-closure.rst``).
+
 
 The view checks of ``make views`` were run on the views of a trial build,
 in which the clock-tree database (placed, no routing) stood in for the final

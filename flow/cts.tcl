@@ -22,8 +22,8 @@ set root_buffer       BUFx24_ASAP7_75t_SL
 set clock_gate_cell   ICGx8DC_ASAP7_75t_SL
 set gate_fanout       12
 set gate_span         30.0
-set rule_width        0.032
-set rule_spacing      0.064
+set rule_width        0.160
+set rule_spacing      0.080
 set tree_setup_margin 5
 set tree_hold_margin  10
 
@@ -269,21 +269,20 @@ set made [ctree::build $root_net $sram_pins]
 puts "CTS: quadrant tree of depth $ctree::depth, [llength $made] buffers"
 restitch_by_clock $report_dir/scan_chains.txt
 
-# The trunk and the two upper levels carry the long wires, at the minimum
-# width and twice the spacing on M6 and M7. Twice the width broke M6.W.3 and
-# M7.W.3 in run 12 (the deck allows only odd multiples of 32 nm). In run 14
-# a 160 nm rule extracted at 13.3 ohm/um, the minimum width's figure, since
-# the kit's extraction rules hold one width, so it gained nothing, and it
-# met a neighbour at the rule's 64 nm where the LEF wants 72 nm beside a
-# wide wire.
-create_ndr -name clock_spaced -width [list M6 $rule_width M7 $rule_width] \
+# The trunk and the two upper levels carry the long wires on a 160 nm rule
+# on M6 and M7. The deck allows only odd multiples of the 32 nm minimum width
+# there (M6.W.3 and M7.W.3 broke on twice the width in run 12), and 160 nm is
+# the first wide width of the technology LEF's width table. Beside a wire
+# wider than 33 nm the LEF wants 72 nm, which run 14's 64 nm missed once;
+# at the minimum width (run 15) every clock arrival came 13 ps later.
+create_ndr -name clock_wide -width [list M6 $rule_width M7 $rule_width] \
   -spacing [list M6 $rule_spacing M7 $rule_spacing]
-set rule [$block findNonDefaultRule clock_spaced]
+set rule [$block findNonDefaultRule clock_wide]
 set rule_nets [concat [lmap inst $trunk { [$inst findITerm Y] getNet }] $ctree::upper_nets]
 foreach net $rule_nets {
   $net setNonDefaultRule $rule
 }
-puts "CTS: [llength $rule_nets] trunk and upper tree nets at twice the spacing"
+puts "CTS: [llength $rule_nets] trunk and upper tree nets on the wide rule"
 legalize {1500 300}
 
 # ----------------------------------------------------------------------------

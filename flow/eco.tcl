@@ -99,8 +99,10 @@ set_dont_use $dont_use_cells
 # repair_design judges a routed net by wire load once the extraction is
 # read, and leaves slice registers at their size, so in run 14 eight pins
 # stayed over the limit on nets that the router had taken two to four times
-# their length. Each such net gets a buffer beside its driver, and its wires
-# are routed again below.
+# their length. Each such net gets a buffer halfway between its driver and
+# its farthest load over the limit, which splits a long wire's resistance
+# as well as the driver's load (run 15 left 3 pins with the buffer beside
+# the driver), and its wires are routed again below.
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set slew_report [utl::teeStringEnd]
@@ -112,22 +114,31 @@ foreach line [split $slew_report \n] {
       utl::error FLW 62 "ECO: slew report names $pin_name, which is no pin"
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net]} {
-      dict set slew_nets [get_full_name $net] 1
+    if {[llength $net] && [get_property $pin direction] eq "input"} {
+      dict lappend slew_nets [get_full_name $net] [sta::sta_to_db_pin $pin]
     }
   }
 }
+set dbu [$block getDbUnitsPerMicron]
 set slew_buffers 0
-foreach net_name [dict keys $slew_nets] {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+dict for {net_name iterms} $slew_nets {
+  set net [[lindex $iterms 0] getNet]
+  if {[$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
     continue
   }
-  set driver [$net getFirstOutput]
-  lassign [[$driver getInst] getLocation] x y
+  lassign [[$net getFirstOutput] getAvgXY] found dx dy
+  set far_x $dx
+  set far_y $dy
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) > abs($far_x - $dx) + abs($far_y - $dy)} {
+      set far_x $lx
+      set far_y $ly
+    }
+  }
   incr slew_buffers
   insert_buffer -net [get_nets [string map {[ \\[ ] \\]} $net_name]] -buffer_cell $eco_slew_buffer \
-    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+    -location [list [expr {($dx + $far_x) / 2.0 / $dbu}] [expr {($dy + $far_y) / 2.0 / $dbu}]] \
     -buffer_name eco_slew_$slew_buffers -net_name eco_slew_${slew_buffers}_net
 }
 puts "ECO: $slew_buffers buffers on [dict size $slew_nets] nets over the slew limit after repair"

@@ -97,7 +97,9 @@ The first review found the thirteen faults below.
        354 ps against 350 ps.
      - SLVT trunk buffers, the upper tree on M6 and M7, and the root in the
        centre band.
-     - Insertion and skew script on the clock-tree database (not yet run).
+     - Insertion and skew script on the routed, extracted database: run 15
+       reads 362.7 ps and 67.5 ps (insertion missed, skew met), run 14
+       351.6 ps and 69.3 ps.
    * - DR-10
      - medium
      - The hold exception on wd_in also covered the coefficient macros,

@@ -18,8 +18,8 @@ The ports and their protocol are specified in the Snaefell-IQC interface
 document. The block specification gives the budgets, the floorplan and the
 power grid from which the figures below are derived.
 
-Figures marked ``<release run>`` are measured on the routed block of the
-release run and are not known yet. Every other figure is fixed by the frozen
+Figures of the routed block come from the release run, run 15 at commit
+fef5b7c (``runs/r15-release.rst``). Every other figure is fixed by the frozen
 outline and the flow settings.
 
 1 Outline and orientation
@@ -116,7 +116,13 @@ The insertion delay is folded into the Liberty views: every setup, hold and
 clock-to-output arc counts from the ``clk`` pin, and the pin carries the
 earliest and latest arrival at a register as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. The specification limits insertion delay to 350 ps
-and skew to 80 ps.
+and skew to 80 ps. In the table below the earliest and latest arrivals are
+the views' ``min_clock_tree_path`` and ``max_clock_tree_path``, the mean is
+sign-off's mean clock arrival, and the skew at SS is the project's clock
+check on the routed, extracted block (sign-off's own skew figure over all
+corners is 60.2 ps). The own check reads 362.7 ps as the latest arrival at
+SS with the 5% late derate, above the specification's 350 ps, and this
+stands open.
 
 .. list-table::
    :header-rows: 1
@@ -127,20 +133,20 @@ and skew to 80 ps.
      - latest (ps)
      - skew (ps)
    * - SS (0.63 V, 100 C)
-     - ``<release run>``
-     - ``<release run>``
-     - ``<release run>``
-     - ``<release run>``
+     - 258.1
+     - 310.1
+     - 358.9
+     - 67.5
    * - TT
-     - ``<release run>``
-     - ``<release run>``
-     - ``<release run>``
-     - ``<release run>``
+     - 213.6
+     - 255.1
+     - 300.2
+     - not measured
    * - FF
-     - ``<release run>``
-     - ``<release run>``
-     - ``<release run>``
-     - ``<release run>``
+     - 191.0
+     - 227.6
+     - 270.0
+     - not measured
 
 The views assume the driving cell of the block's SDC on ``clk``
 (``BUFx4_ASAP7_75t_R``). Its delay is taken off every arc, so that the
@@ -192,11 +198,11 @@ given below, from flat timing with extracted parasitics.
      - worst input (ps)
      - worst output (ps)
    * - setup at SS
-     - ``<release run>``
-     - ``<release run>``
+     - +36.0 (``rst_n``)
+     - +19.4 (``s_axis_tready``)
    * - hold at FF
-     - ``<release run>``
-     - ``<release run>``
+     - +8.6 (``scan_in[7]``)
+     - +46.4 (``m_axis_tdata[25]``)
 
 The functional SDC holds ``scan_en`` low and carries one exception: the
 hold check into the SRAM ``wd_in`` pins is cut, because the write data of
@@ -238,11 +244,11 @@ at 10.8 um), M5, M6 and M7 stitch down to the M1 and M2 rails (0.12 um at
    * - supply at SS, TT, FF
      - 0.63 V, 0.70 V, 0.77 V (Liberty nominal voltage)
    * - power at 941 ps on the workload
-     - ``<release run>``
+     - 68.2 mW (TT, signoff power)
    * - current per rail
-     - ``<release run>``
+     - about 97 mA on each of VDD and VSS at 0.70 V
    * - static drop inside the block, VDD and VSS
-     - ``<release run>`` (limit 3% per rail)
+     - 1.85% (12.97 mV), the worse rail (limit 3% per rail)
    * - leakage in the Liberty views
      - from each corner's power analysis (``cell_leakage_power``)
 
@@ -262,8 +268,8 @@ complement of what was shifted in. Shift runs at 100 MHz.
      - flops
      - inverting
    * - 0 to 7
-     - ``<release run>`` each
-     - ``<release run>`` each
+     - 1,172 (chains 0, 1, 3, 4, 6) and 1,173 (chains 2, 5, 7)
+     - chains 2, 5 and 7 (odd length)
 
 ``scan_en`` selects shift in every flop and is the test enable of every
 clock gate, so it fans out to about 10,000 pins. In shift it is timed at

@@ -345,9 +345,10 @@ on one chain alone.
 10 Results
 ==========
 
-The figures below come from run 11 (``runs/r11-routed.rst``), the first
-routed block, built in a clean clone from the frozen RTL and timed by
-signoff with extracted parasitics and 5% OCV.
+The figures below come from run 15 (``runs/r15-release.rst``), one
+uninterrupted ``make signoff`` from a clean clone of commit fef5b7c, timed
+by signoff with extracted parasitics and 5% OCV. It is the release run of
+version 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -357,19 +358,23 @@ signoff with extracted parasitics and 5% OCV.
    * - die and core
      - 321.408 x 200.880 um die, 317.088 x 196.560 um core, 1.600:1
    * - utilization, (cells + macros) / core
-     - 53.47% at the start, 56.28% routed
+     - 53.56% at the start, 56.96% routed
    * - cells, cell area
-     - 62,291 cells, 9,423 um2 (53,251 synthesized)
+     - 60,252 cells, 9,850 um2 (53,971 synthesized)
    * - setup slack at SS, hold slack at FF
-     - -45.2 ps (3 endpoints), -12.4 ps (78 endpoints), ECO held back
+     - +19.4 ps, +8.6 ps
    * - clock insertion delay and skew at SS
-     - 477.9 ps and 166.3 ps (own check)
+     - 362.7 ps and 67.5 ps (own check); 351.6 ps in run 14
+   * - clock-pin slew at TT
+     - 39.4 ps
+   * - signal slew over the limit
+     - 3 pins at SS, worst 361.9 ps
    * - router markers, DRC, LVS
-     - 0, 0 in the windows drawn, pass
+     - 0, 4 V1.S.2 in the windows drawn, pass
    * - static IR drop, power
-     - 3.17% on VDD, 58.7 mW on the workload
+     - 1.85%, 68.2 mW on the workload
    * - SLVT share
-     - 9.2% of cells
+     - 12.3% of cells
    * - throughput, latency
      - 1.0627 Gtones/s, 15 cycles
    * - coverage, mutants
@@ -378,12 +383,13 @@ signoff with extracted parasitics and 5% OCV.
 11 Open items
 =============
 
-The ECO stage is held back, because its incremental route rerouted the
-whole block, so setup (-45.2 ps), hold (-12.4 ps) and 318 slew misses stand.
-The clock tree misses insertion delay and skew, its unbuffered gate clones
-give 239 ps of clock slew at TT, and port registers lie up to 83 ps from the
-mean arrival. Static drop on VDD is 3.17% against 3%. Each stands in
-``signoff/pending`` with its figure.
+Three misses stand in ``signoff/pending`` with their figures: 3 signal slew
+pins at SS on nets that the router lengthened, 4 V1.S.2 markers at the pin
+access of the ``ICGx8DC`` clock gates, and the clock insertion delay
+(362.7 ps with the clock rule at the minimum width, 351.6 ps with the
+160 nm rule in run 14). Commit d511122 restores the 160 nm rule and moves
+the ECO's slew buffers halfway to the far load; its run (16) had not
+finished when these figures were written.
 
 12 Size
 =======
@@ -418,6 +424,7 @@ single mirror tap corrects an image that is flat over each 64-tone group,
 which the model's calibration test brings from 23.6 dB to better than 50 dB
 of image rejection.
 
-The routed block of run 11 holds 62,291 cells (taps, clock tree, hold and
-repair buffers and gate clones included), 33% above the specification's
-estimate of 47,000.
+The routed block of run 15 holds 60,252 cells (tie cells, clock tree, hold
+and repair buffers and gate clones included), 28% above the specification's
+estimate of 47,000. Run 12 held 63,350; the chains restitched by clock
+branch took about 4,200 hold buffers out (``runs/r14-closure.rst``).

@@ -13,10 +13,11 @@ Every run below is a full-size run of the block at 941 ps, timed at SS
 (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, with scan flops and
 clock gates in place. Up to run 9 the clock is ideal and slack comes from
 OpenROAD's placement estimate. Run 10 has the clock tree and reads slack
-from the global routes, and run 11 is routed and timed by sign-off. Runs 1
-to 6, 9 and 10 were made in the working tree during development and are
-identified by their time or flow commit. Runs 7 and 11 were made from clean
-clones of the named commits. Overflow figures for runs 7 and 9 come from
+from the global routes, and runs 11, 12, 14 and 15 are routed and timed by
+sign-off (WNS and hold are sign-off's). Runs 1 to 6, 9, 10 and 13 were made
+in the working tree during development and are identified by their time or
+flow commit. Runs 7, 11, 12, 14, 15 and 16 were made from clean clones of
+the named commits. Overflow figures for runs 7 and 9 come from
 estimates with ten and three iterations, which had not converged. With 20
 iterations the run 9 placement routes globally with no overflow
 (``r10-clock-tree.rst``).
@@ -191,16 +192,42 @@ iterations the run 9 placement routes globally with no overflow
      - slack, clocks and ir pass; 8 slew pins on detoured nets, 3 V1.S.2 at
        ICGx8DC pin access, 1 M6 spacing marker beside the 160 nm clock
        rule, insertion 351.6 ps
+   * - 15
+     - ``make signoff``, clean clone, commit fef5b7c, with ``make views``
+       (``r15-release.rst``); a first start at 5919734 stopped after 12
+       minutes
+     - routed, ECO, views, whole sign-off run, release run
+     - +19.4
+     - 0.0
+     - +8.6 (FF)
+     - 0
+     - 60,252
+     - 9,850
+     - release 1.0: fails on 3 slew pins, 4 V1.S.2 open, insertion
+       362.7 ps with the clock rule at the minimum width
+   * - 16
+     - ``make signoff``, clean clone, commit d511122
+     - running when this table was written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 160 nm clock rule at 80 nm spacing, ECO slew buffers halfway to the
+       far load
 
 2 Records
 =========
 
 The records of the runs that decided something are in this folder:
 ``r03-rotation.rst``, ``r06-buffering.rst``, ``r07-placed.rst``,
-``r08-clock-tree.rst``, ``r10-clock-tree.rst`` and ``r11-routed.rst``.
+``r08-clock-tree.rst``, ``r10-clock-tree.rst``, ``r11-routed.rst``,
+``r12-routed.rst``, ``r13-tree.rst``, ``r14-closure.rst`` (each class of run
+12's misses) and ``r15-release.rst``.
 ``checks-bad-input.rst`` shows the own checks failing on planted faults.
 ``mutants.rst`` holds the surviving mutants of the sign-off draw and their
 equivalence proofs.
 The placed layout of run 7 is ``placed.png``, and the final layout of
-run 11 is ``final.png``. ``signoff.csv`` holds the figures of the whole
-sign-off run of run 11, written by ``signoff run --record``.
+run 15 is ``final.png``. ``signoff.csv`` holds the figures of the whole
+sign-off run of run 15, written by ``signoff run --record``.

@@ -62,17 +62,19 @@ Run 12's 62 M6.W.3 and 4 M7.W.3 markers came from the clock rule of twice
 the minimum width: the deck allows only odd multiples of 32 nm on M6 and M7
 (``M6.W.3 : M6 vertical width may not be an even integer multiple of its
 minimum width``). Run 14 took 160 nm, the first wide width of the technology
-LEF's width table, and both rules are clean. Its extraction, however, gave
-the 160 nm trunk 13.3 ohm/um, the figure of the minimum width, because the
-kit's extraction rules hold one width, so the wide rule bought no delay. It
-also met a neighbour at the rule's 64 nm where the LEF wants 72 nm beside a
+LEF's width table, and both rules are clean. Its extraction gave the 160 nm
+trunk 13.3 ohm/um, close to the kit's estimate for the minimum width
+(11.9 ohm/um), which was read here as no gain; run 15, at the minimum
+width, came out 13 ps slower at every register, so the wide rule does
+shorten the tree (``r15-release.rst``). The rule also met a neighbour at the rule's 64 nm where the LEF wants 72 nm beside a
 wire wider than 33 nm:
 
 .. code-block:: text
 
    fail rules/Metal_Spacing/M6: 1 ... clkbuf_h2_32_net and net36567 at 44.344 78.064 um
 
-The rule now keeps the minimum width at twice the spacing.
+Run 15 kept the minimum width at twice the spacing; the 160 nm rule is back
+at 80 nm spacing from commit d511122.
 
 The three V1.S.2 markers (``Min. corner-to-corner spacing between two V1
 instances, both with a 5 nm M2 end-cap``) remain, in other places than in
@@ -126,9 +128,9 @@ setup margin of 20 ps, took setup at SS to +20.4 ps.
    FAIL clock: insertion delay 351.6 ps over 350 ps (extracted)
 
 The trunk is now one ``BUFx24`` stage before the root, the pin reaching the
-root at 134.5 ps against 139.1 ps in run 12, but the wide rule gave the
-255 um of wire no lower resistance in extraction, so 88.5 ps remain between
-the two trunk buffers. The latest registers are gated ones in the dense
+root at 134.5 ps against 139.1 ps in run 12. The wide rule gave the
+255 um of wire 13.3 ohm/um in extraction, and 88.5 ps remain between the
+two trunk buffers. The latest registers are gated ones in the dense
 estimator region. Clock-pin slew at TT is 38.1 ps (60 ps limit) with gate
 clones of at most 12 registers over 30 um; sign-off's clocks item passes.
 Three versions of the lower tree were tried at the tree stage on this

@@ -9,26 +9,30 @@ mirror taps from pairs of rotated training symbols. The block is built flat
 in ASAP7 at 1.0625 GHz (941 ps), with eight 256x256 symbol-buffer SRAMs and
 two 64x256 coefficient SRAMs, at `MIRROR_TAPS` = 1.
 
-![Final layout, run 11](runs/final.png)
+![Final layout, run 15](runs/final.png)
 
-*Final layout of run 11 (clean clone, flow of commit ad8e7b0): symbol-buffer
+*Final layout of run 15 (clean clone, commit fef5b7c): symbol-buffer
 stacks in the west, their read-register columns (red) in the channels, the
 tap network in the east, coefficient SRAMs at the north-east and south-east
 corners. Blue cells are flops, green logic.*
 
-**The block is not signed off.** Run 12 (clean clone, flow of commit 56c7367, `runs/r12-routed.rst`) is the latest routed block: own quadrant clock tree, ECO applied. Its whole `signoff run` ended `SIGNOFF FAIL: 23 passed; failed: drc; open: ir, slack, clocks, electrical`. Setup misses by 13.9 ps on 8 endpoints, hold passes, clock insertion delay is 354.7 ps against 350 ps (skew 63.3 ps meets 80 ps), 14 clock pins exceed 60 ps slew at TT, static drop on VSS is 3.66%, 16 pins exceed the signal slew limit, and DRC fails on M6.W.3/M7.W.3 markers from the clock tree's double-width rule and 3 V1.S.2 markers. Each miss stands in `signoff/pending` with its figure. The table below still holds run 11's figures where run 12 is not stated here; `runs/signoff.csv` holds run 12's.
+**The block is not signed off.** Run 15 is one uninterrupted `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit fef5b7c with an empty
+build folder (`runs/r15-release.rst`). Its `signoff run` ended `SIGNOFF
+FAIL: 26 passed; failed: electrical; open: drc`. Setup, hold, clocks, IR
+drop, routing and LVS pass. Three pins exceed the 320 ps slew limit at SS
+(worst 361.9 ps), four V1.S.2 markers stand at the pin access of the
+ICGx8DC clock gates, and the own clock check reads 362.7 ps of insertion
+delay against 350 ps. Every other own script passes. Each miss stands in
+`signoff/pending` with its figure and cause. Run 16, at commit d511122,
+puts the 160 nm clock rule back (run 14 read 351.6 ps with it) and moves
+the ECO's slew buffers halfway to the far load; it had not finished when
+this was written.
 
 ## Targets and results
 
-The table holds the specification's targets against what has been measured.
-Every figure comes from run 11 (`runs/r11-routed.rst`). Its build started
-empty in a clean clone at commit 2132468, and the clone was pulled forward
-to ad8e7b0 before each stage whose script had changed, so every stage ran
-from a committed script under make. After the final database the own
-checks and views ran as `make -k final-checks own-checks views`, and the
-whole run as `signoff run signoff/snaefell_iqc.toml -j 8 --record` (the
-command that `make signoff` runs last), started by hand beside them to save
-an hour. One uninterrupted `make signoff` has not been made yet.
+The table holds the specification's targets against what run 15 measured
+(`runs/r15-release.rst`, figures of `signoff run` in `runs/signoff.csv`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -36,73 +40,84 @@ an hour. One uninterrupted `make signoff` has not been made yet.
 | latency, last tone in to first tone out | 17 cycles at most | 15 cycles | signoff bench |
 | bench on RTL, synthesized and final netlist | all pass | pass (bench 15 of 15 items, gatesim 24 of 24) | signoff bench, gatesim |
 | coverage, lines and branches | 90% each | 99.76% lines, 98.84% branches | signoff coverage |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% of 30, 85% of 20 (survivors 5, 28, 95, 99 and 108, none proved) | signoff mutants, `build/signoff/mutants` on 22 December 2026 at commit f71f71c |
-| equivalence, final netlist to synthesis and to RTL | proved | pass (5 of 30,892 RTL points by 20,000 random cycles) | signoff equiv, rtl |
-| placed cells | about 47,000 (estimate) | 62,291 routed, 53,251 synthesized | run 11, block specification Section 12 |
-| setup slack, SS, 5% OCV, extracted | 0 | -45.2 ps, 3 of 21,379 endpoints | signoff slack |
-| hold slack, FF | 0 | -12.4 ps, 78 endpoints | signoff slack |
-| clock insertion delay at SS | 350 ps at most | 477.9 ps | own clock check |
-| clock skew at SS | 80 ps at most | 166.3 ps | own clock check |
-| clock-pin slew at TT | 60 ps at most | 239 ps on 1,300 of 9,340 pins | signoff clocks |
-| static IR drop | 3% per rail | VDD 3.17% (22.2 mV) | signoff ir |
-| routing, DRC, LVS | clean | routing 0 markers, DRC 0 in the 139 windows drawn (of 693), LVS pass | signoff routing, drc, lvs |
-| utilization | 54% at start | 53.47% at the floorplan, 56.28% routed (fill left out) | own check |
-| outline | 1.6:1, long side east-west | 321.408 x 200.880 um die, 64,564.4 um2, 1.600:1 | floorplan report |
-| SLVT share | 28% of cells at most | 9.2% | own check |
-| pin sides, macros, layers, scan chains | as planned | pass: 95 pins, 10 macros, signals on M1 to M7, 9,340 flops on 8 chains | own checks |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% of 30, 85% of 20 (survivors 5, 28, 95, 99 and 108, none proved or killed) | signoff mutants |
+| equivalence, final netlist to synthesis and to RTL | proved | pass (equiv 6 of 6, rtl 7 of 7; 5 of 31,002 RTL points by random cycles) | signoff equiv, rtl |
+| placed cells | about 47,000 (estimate) | 60,252 routed, 53,971 synthesized | signoff placement, size |
+| setup slack, SS, 5% OCV, extracted | 0 | +19.4 ps | signoff slack |
+| hold slack, FF | 0 | +8.6 ps | signoff slack |
+| clock insertion delay at SS | 350 ps at most | 362.7 ps (fail) | own clock check |
+| clock skew at SS | 80 ps at most | 67.5 ps | own clock check |
+| clock-pin slew at TT | 60 ps at most | 39.4 ps | signoff clocks |
+| static IR drop | 3% per rail | 1.85% (12.97 mV) | signoff ir |
+| signal slew, capacitance | Liberty and SDC limits | 3 pins over 320 ps at SS, 1 at TT (fail) | signoff electrical |
+| routing, DRC, LVS | clean | routing 0 markers, DRC 4 V1.S.2 in the 139 windows drawn (open), LVS pass | signoff routing, drc, lvs |
+| utilization | 54% at start | 53.56% at the floorplan, 56.96% placed and routed | own check |
+| outline | 1.6:1, long side east-west | 321.408 x 200.880 um die, 64,564.4 um2, 1.600:1 | signoff goals |
+| SLVT share | 28% of cells at most | 12.3% | own check |
+| pin sides, macros, layers, scan chains | as planned | pass: 95 pins, 10 macros, signals on M1 to M7, 9,379 flops on 8 chains | own checks |
 | slice registers within 1 um of their sites | every one | pass | own slice check |
-| scan shift through every chain, final netlist | no error | pass, 8 chains of 1,167 and 1,168, 0 of 524 bits wrong | own scan shift simulation |
+| scan shift through every chain, final netlist | no error | pass, 8 chains of 1,172 and 1,173, 0 of 525 bits wrong | own scan shift simulation |
 | control outputs known after reset, four-state | every edge | pass on the synthesized and final netlists | own reset simulation |
-| power at 941 ps, workload | not limited | 58.7 mW | signoff power |
+| hand-off views | each checked | pass, 14 of 14 view checks | `make views` |
+| power at 941 ps, workload | not limited | 68.2 mW | signoff power |
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit a142dbc, the last change to `rtl/`. Later RTL
-changes need a reason from a report, a review or a failing test, named in
-the commit. The outline is the one that the frozen synthesis gives at 54%
-starting utilization, counted as (standard cells + macros) / core:
-7,871.3 um2 of cells (flops at their scan twin) and 25,456.2 um2 of macros
-on a core of 317.088 x 196.560 um (53.47%), in a die of 321.408 x
-200.880 um, die_area_um2 = 64,564.4 (doc/plan.rst, Section 7.1).
+The RTL was frozen at commit a142dbc. One change has been made since, with
+its reason from a report: at commit 6635c0a each read port keeps its own
+copy of the tone indexes, because run 12's worst setup path ran from the one
+shared index register to all eight ports. The outline is the one that the
+frozen synthesis gives at 54% starting utilization, counted as (standard
+cells + macros) / core: 7,871.3 um2 of cells (flops at their scan twin) and
+25,456.2 um2 of macros on a core of 317.088 x 196.560 um (53.47%), in a die
+of 321.408 x 200.880 um, die_area_um2 = 64,564.4 (doc/plan.rst, Section
+7.1). The locked limits hold it as a goal, which passes.
+
+## Release 1.0
+
+Release 1.0 is run 15: commit fef5b7c, built by one `make signoff` with
+`make views` in it from a clean clone. Its views passed every check, and
+the timing models agree with flat timing within 2.4 ps at SS and FF
+(doc/integration.rst). `signoff run signoff/snaefell_iqc.toml --release`
+was then run once on that build; its verdict is in `runs/r15-release.rst`.
+The block is released not signed off, with the three misses above open in
+`signoff/pending`. The views are rebuilt from a clean checkout of the
+release commit by `make views` (which builds the block first), into
+build/flow/views.
 
 ## Open items
 
-- **ECO held back.** The ECO stage (`flow/eco.tcl`) repaired run 11's routed
-  block (228 cells added, 3 resized), but its detailed route after
-  `global_route -end_incremental` routed every net again over the existing
-  wires and stood at 1,019,812 violations in its first pass. It was stopped,
-  and the stage now passes the routed database on unchanged
-  (`eco_apply 0`). The setup, hold and slew misses wait for it.
-- **Clock tree.** Insertion delay 477.9 ps and skew 166.3 ps at SS against
-  350 ps and 80 ps. Nine tree trials are in `runs/r10-clock-tree.rst`.
-  Gated registers arrive 50 to 170 ps after ungated ones, and the read ports
-  in the west channels lie 150 to 250 um of tree from the centroid root. The
-  registers on the unbuffered clock-gate clones see 239 ps of clock slew at
-  TT. Not tried yet: a hand-built H-tree with the gates at one level.
-- **IR drop** on VDD is 3.17% (22.2 mV) against 3%; the mesh needs more M8 and M9
-  straps over the tap network.
-- The trunk and SRAM clock nets are named like their buffers; the finish
-  stage renames them for the netlist, and the clock-tree stage should name
-  them apart at its next rebuild.
+- **Signal slew** (electrical, failed): 3 pins over 320 ps at SS, worst
+  361.9 ps on `wire29876/A`, on nets that the router took longer than
+  global route planned. The ECO's buffer stood beside the driver; commit
+  d511122 puts it halfway to the far load (run 16, not finished).
+- **DRC** (open): 4 V1.S.2 markers, each at the pin access of an
+  `ICGx8DC_ASAP7_75t_SL` gate beside a cell of the next row. The router's
+  technology LEF has no such rule. No fix has been tried (`runs/r14-closure.rst`).
+- **Clock insertion delay** (own check, failed): 362.7 ps in run 15 with the
+  clock rule at the minimum width, 351.6 ps in run 14 with the 160 nm rule,
+  354.7 ps in run 12, against 350 ps. The latest registers are the gated
+  ones of the dense estimator region; the tree runs nine buffer stages from
+  the pin. Three tree versions were also compared at the tree stage
+  (`runs/r14-closure.rst`, Section 2.4). Commit d511122 restores the 160 nm
+  rule.
 - The design is above the specification's estimate of 47,000 placed cells
-  even at `MIRROR_TAPS` = 1 (block specification, Section 12).
-- Five mutants survive the sign-off draw of 22 December 2026 (mutants run
-  in `build/signoff/mutants` at commit f71f71c, 230 s, numbers 5, 28, 95,
-  99 and 108 at iqc_coef.sv:78 and :261, iqc_window.sv:135 and
-  iqc_scheduler.sv:245 and :756). They are the five of the earlier
-  mutants runs. None of them changed any output in any cycle of the 12 bench
-  runs, and none is proved equivalent. The formal runs of
-  `make mutant-proofs` ended undecided, and mutant 28 moves two
-  symbol-buffer reads, which a proof with the SRAMs cut out counts as a
-  change (run record "Surviving mutants and their proofs", Section 4).
-  Checks of internal behaviour were tried for 99 and 108 in a trial
-  testbench. A checker bound to the mirror window's clock gate catches 108
-  (control 90% of 20 in that trial), and a checker of the coefficient
-  write-back group fails on 99 written into the RTL. The design check
-  refuses both (bench/inside), and the mutants check simulates a flattened
-  netlist with renamed internal nets, so neither went into the bench.
-  Mutant 95 changes no register at all and has no property (same record,
-  Section 6). The draw passes both bars with the five.
+  even at `MIRROR_TAPS` = 1 (block specification, Section 12): 53,971
+  synthesized and 60,252 routed.
+- Hold buffers: 703 in run 14's final block against about 4,950 in run 12;
+  232 of them on shift paths between flops of the same leaf or tap were not
+  read one by one (`runs/r14-closure.rst`, Section 2.6).
+- Five mutants survive the sign-off draw (numbers 5, 28, 95, 99 and 108 at
+  iqc_coef.sv:78 and :261, iqc_window.sv:135 and iqc_scheduler.sv:245 and
+  :756). None changed any output in any cycle of the 12 bench runs, none is
+  proved equivalent (`make mutant-proofs` ended undecided), and checks of
+  internal behaviour that caught 108 and 99 in a trial bench are refused by
+  the design check (bench/inside) or cannot reach the renamed nets of the
+  mutants' netlist (`runs/mutants.rst`). Three different attempts failed;
+  they stay listed.
+- The views' SS and FF SPEF are the same nominal extraction, because the
+  kit's extraction rules hold one corner; a Liberty arc carries one delay,
+  so hold must be read from the FF view and setup from the SS view.
 - The Booth helper functions in the package use output arguments, which
   Icarus rejects, so an Icarus simulation needs a netlist.
 
@@ -126,8 +141,8 @@ the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 ## Use
 
 The test command is `make ci`, which `bash .ci/run` calls after checking
-the tools. A whole `make signoff` from a clean checkout takes about three
-hours on 8 threads and about 30 GB of memory in detailed routing.
+the tools. A whole `make signoff` from a clean checkout takes about two
+hours on 8 threads and about 15 GB of memory in detailed routing.
 
 | command | what it does |
 |---|---|

@@ -21,7 +21,7 @@ namespace eval ctree {
   variable node_master  BUFx24_ASAP7_75t_SL
   variable tap_master   BUFx24_ASAP7_75t_SL
   variable leaf_master  BUFx12f_ASAP7_75t_SL
-  variable tap_limit    8
+  variable tap_limit    6
   variable leaf_limit   12
   variable node_fanout  8
   variable count        0

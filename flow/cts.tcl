@@ -273,8 +273,7 @@ restitch_by_clock $report_dir/scan_chains.txt
 # on M6 and M7. The deck allows only odd multiples of the 32 nm minimum width
 # there (M6.W.3 and M7.W.3 broke on twice the width in run 12), and 160 nm is
 # the first wide width of the technology LEF's width table. Beside a wire
-# wider than 33 nm the LEF wants 72 nm, which run 14's 64 nm missed once;
-# at the minimum width (run 15) every clock arrival came 13 ps later.
+# wider than 33 nm the LEF wants 72 nm, which run 14's 64 nm missed once.
 create_ndr -name clock_wide -width [list M6 $rule_width M7 $rule_width] \
   -spacing [list M6 $rule_spacing M7 $rule_spacing]
 set rule [$block findNonDefaultRule clock_wide]

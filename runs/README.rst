@@ -206,16 +206,19 @@ iterations the run 9 placement routes globally with no overflow
      - release 1.0: fails on 3 slew pins, 4 V1.S.2 open, insertion
        362.7 ps with the clock rule at the minimum width
    * - 16
-     - ``make signoff``, clean clone, commit d511122
-     - running when this table was written
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 160 nm clock rule at 80 nm spacing, ECO slew buffers halfway to the
-       far load
+     - ``make signoff``, clean clone, commit d511122 (``r15-release.rst``,
+       Section 4)
+     - routed, ECO, whole sign-off run (its last checks unread)
+     - +16.6 (ECO)
+     - not recorded
+     - +8.2 (ECO)
+     - 0
+     - not recorded
+     - not recorded
+     - worse than run 15: slack, clocks and ir pass, but 8 router markers
+       beside the 160 nm clock nets at 80 nm spacing, 1 slew pin at
+       320.7 ps, insertion 361.5 ps; taps of 8 drivers, not the rule's
+       width, made runs 15 and 16 slower than run 14
 
 2 Records
 =========

@@ -64,9 +64,9 @@ the minimum width: the deck allows only odd multiples of 32 nm on M6 and M7
 minimum width``). Run 14 took 160 nm, the first wide width of the technology
 LEF's width table, and both rules are clean. Its extraction gave the 160 nm
 trunk 13.3 ohm/um, close to the kit's estimate for the minimum width
-(11.9 ohm/um), which was read here as no gain; run 15, at the minimum
-width, came out 13 ps slower at every register, so the wide rule does
-shorten the tree (``r15-release.rst``). The rule also met a neighbour at the rule's 64 nm where the LEF wants 72 nm beside a
+(11.9 ohm/um). Runs 15 (minimum width) and 16 (160 nm) both came out about
+11 ps slower than run 14 with taps of 8 drivers, so the width's share is
+not resolved by these runs (``r15-release.rst``). The rule also met a neighbour at the rule's 64 nm where the LEF wants 72 nm beside a
 wire wider than 33 nm:
 
 .. code-block:: text

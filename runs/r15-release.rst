@@ -63,15 +63,17 @@ all 14 view checks pass. The electrical row had been dropped from
 ``signoff/pending`` before the run on the strength of the ECO's new slew
 buffers, so the run fails rather than stands open.
 
-The minimum-width clock rule made every arrival about 13 ps later than in
-run 14 (earliest 295.2 ps against 282.3 ps, latest 362.7 ps against
-351.6 ps). Run 14's record had read the 160 nm trunk's 13.3 ohm/um as the
-minimum width's resistance, taking the kit's estimate for the minimum width
-(11.9 ohm/um) as the extracted one; this comparison shows that the wide
-rule does shorten the extracted tree. Commit d511122 restores it, at 80 nm
-spacing. The three slew pins sit on long nets where a buffer beside
+Every arrival came about 12 ps later than in run 14 (earliest 295.2 ps
+against 282.3 ps, latest 362.7 ps against 351.6 ps). This was first put down
+to the minimum-width clock rule, and commit d511122 restored the 160 nm rule
+at 80 nm spacing. Run 16 ran that commit and read 293.8 ps and 361.5 ps, so
+the rule's width is not the cause; the change that runs 15 and 16 share
+against run 14 is the taps of 8 drivers, which the tree-stage estimate had
+shown 3 ps faster and the extraction shows about 11 ps slower. The three
+slew pins sit on long nets where a buffer beside
 the driver does not split the wire; commit d511122 places the buffer
-halfway to the farthest load over the limit. Run 16 runs that commit.
+halfway to the farthest load over the limit; run 16's ECO ended with one
+slew pin in the flow's own count.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +121,28 @@ Under the release bars the open V1.S.2 item fails as well, with the same
 four markers, and the slew item fails as in the sign-off run. Every other
 check passed. Release 1.0 is therefore the released hand-off set of a block
 that is not signed off.
+
+4 Run 16
+========
+
+Run 16 ran commit d511122 (the 160 nm clock rule at 80 nm spacing, the
+ECO's slew buffers halfway to the far load) by one ``make signoff`` from a
+clean clone. Global route ended at -171 ps, which the ECO took to +16.6 ps
+setup and +8.2 ps hold with one slew pin left in the flow's count. Sign-off,
+read while its last checks (rtl and the remaining ones) were still running,
+passed slack, clocks and ir and failed:
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst g_port[7].u_port.read_data_reg[58]/SI 0.3207 ns
+   fail rules/Metal_Spacing/M7: 4 ... clk_trunk_1_net and eco_slew_6_net36789 at 169.776 59.472 um ...
+   fail rules/Metal_Spacing/M6: 2, Corner_Spacing/M6: 1, Lef58SpacingEndOfLine/M6: 1
+   fail rule/V1.S.2: 4
+   FAIL clock: insertion delay 361.5 ps over 350 ps (extracted)
+
+The router's checker finds 8 markers between the wide clock nets and
+signal nets, two of them against nets that the ECO routed again, which run
+14's 64 nm spacing gave once and run 15's minimum width never. Insertion is
+as in run 15, so taps of 8 drivers, common to both, cost the 11 ps. The
+flow at the landed commit goes back to taps of 6 drivers; it has not been
+run as a whole.

@@ -24,10 +24,11 @@ drop, routing and LVS pass. Three pins exceed the 320 ps slew limit at SS
 (worst 361.9 ps), four V1.S.2 markers stand at the pin access of the
 ICGx8DC clock gates, and the own clock check reads 362.7 ps of insertion
 delay against 350 ps. Every other own script passes. Each miss stands in
-`signoff/pending` with its figure and cause. Run 16, at commit d511122,
-puts the 160 nm clock rule back (run 14 read 351.6 ps with it) and moves
-the ECO's slew buffers halfway to the far load; it had not finished when
-this was written.
+`signoff/pending` with its figure and cause. Run 16 (commit d511122: the 160 nm clock rule at 80 nm spacing, slew
+buffers halfway to the far load) did worse: 8 router markers beside the wide
+clock nets and insertion 361.5 ps (`runs/r15-release.rst`, Section 4). The
+landed flow goes back to taps of 6 drivers, as in run 14 (351.6 ps); that
+flow has not been run as a whole.
 
 ## Targets and results
 
@@ -89,18 +90,24 @@ build/flow/views.
 
 - **Signal slew** (electrical, failed): 3 pins over 320 ps at SS, worst
   361.9 ps on `wire29876/A`, on nets that the router took longer than
-  global route planned. The ECO's buffer stood beside the driver; commit
-  d511122 puts it halfway to the far load (run 16, not finished).
+  global route planned. With the ECO's buffer halfway to the far load (run
+  16) one pin remained, at 320.7 ps.
 - **DRC** (open): 4 V1.S.2 markers, each at the pin access of an
   `ICGx8DC_ASAP7_75t_SL` gate beside a cell of the next row. The router's
   technology LEF has no such rule. No fix has been tried (`runs/r14-closure.rst`).
-- **Clock insertion delay** (own check, failed): 362.7 ps in run 15 with the
-  clock rule at the minimum width, 351.6 ps in run 14 with the 160 nm rule,
-  354.7 ps in run 12, against 350 ps. The latest registers are the gated
-  ones of the dense estimator region; the tree runs nine buffer stages from
-  the pin. Three tree versions were also compared at the tree stage
-  (`runs/r14-closure.rst`, Section 2.4). Commit d511122 restores the 160 nm
-  rule.
+- **Clock insertion delay** (own check, failed): 354.7 ps in run 12, 351.6 ps
+  in run 14 (taps of 6 drivers, 160 nm rule at 64 nm spacing), 362.7 ps in
+  run 15 and 361.5 ps in run 16 (taps of 8 drivers), against 350 ps. The
+  latest registers are the gated ones of the dense estimator region; the
+  tree runs nine buffer stages from the pin. Three tree versions were also
+  compared at the tree stage (`runs/r14-closure.rst`, Section 2.4), and the
+  estimate there ranked them differently from the extraction. Three
+  attempts have missed; the item stays pending with run 14's 351.6 ps as
+  the best figure.
+- **Wide clock rule**: 160 nm at 64 nm spacing met the LEF's 72 nm rule once
+  (run 14), and at 80 nm spacing eight router markers appeared beside it
+  (run 16). The landed flow keeps 80 nm, which has to be settled in the next
+  run.
 - The design is above the specification's estimate of 47,000 placed cells
   even at `MIRROR_TAPS` = 1 (block specification, Section 12): 53,971
   synthesized and 60,252 routed.

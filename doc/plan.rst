@@ -387,9 +387,12 @@ Three misses stand in ``signoff/pending`` with their figures: 3 signal slew
 pins at SS on nets that the router lengthened, 4 V1.S.2 markers at the pin
 access of the ``ICGx8DC`` clock gates, and the clock insertion delay
 (362.7 ps with the clock rule at the minimum width, 351.6 ps with the
-160 nm rule in run 14). Commit d511122 restores the 160 nm rule and moves
-the ECO's slew buffers halfway to the far load; its run (16) had not
-finished when these figures were written.
+160 nm rule in run 14). Run 16 (commit d511122) brought back the 160 nm rule
+at 80 nm spacing and moved the ECO's slew buffers halfway to the far load;
+it read 361.5 ps, one slew pin and 8 router markers beside the wide clock
+nets, so taps of 8 drivers, common to runs 15 and 16, cost the insertion
+delay. The landed flow has taps of 6 drivers again and has not been run as
+a whole.
 
 12 Size
 =======

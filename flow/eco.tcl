@@ -107,9 +107,10 @@ utl::teeStringBegin
 report_check_types -max_slew -violators
 set slew_report [utl::teeStringEnd]
 set slew_nets {}
+set escape_brackets {[ \\[ ] \\]}
 foreach line [split $slew_report \n] {
   if {[regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    set pin [get_pins -quiet [string map $escape_brackets $pin_name]]
     if {[llength $pin] == 0} {
       utl::error FLW 62 "ECO: slew report names $pin_name, which is no pin"
     }
@@ -137,7 +138,7 @@ dict for {net_name iterms} $slew_nets {
     }
   }
   incr slew_buffers
-  insert_buffer -net [get_nets [string map {[ \\[ ] \\]} $net_name]] -buffer_cell $eco_slew_buffer \
+  insert_buffer -net [get_nets [string map $escape_brackets $net_name]] -buffer_cell $eco_slew_buffer \
     -location [list [expr {($dx + $far_x) / 2.0 / $dbu}] [expr {($dy + $far_y) / 2.0 / $dbu}]] \
     -buffer_name eco_slew_$slew_buffers -net_name eco_slew_${slew_buffers}_net
 }

@@ -58,10 +58,11 @@ proc write_timing_reports {stage} {
 }
 
 # Route DRC count
-# A missing report reads as no violations.
+# The router writes the report, empty when clean, so a missing one means it
+# did not finish.
 proc drc_violations {report_file} {
   if {![file exists $report_file]} {
-    return 0
+    utl::error FLW 63 "No router report $report_file"
   }
   set channel [open $report_file]
   set violations [regexp -all -line {^\s*violation type:} [read $channel]]

@@ -98,7 +98,7 @@ The first review found the thirteen faults below.
      - SLVT trunk buffers, the upper tree on M6 and M7, and the root in the
        centre band.
      - Insertion and skew script on the routed, extracted database: run 15
-       reads 362.7 ps and 67.5 ps (insertion missed, skew met), run 14
+       (commit fef5b7c) reads 362.7 ps and 67.5 ps (insertion missed, skew met), run 14 (a3b94bf)
        351.6 ps and 69.3 ps.
    * - DR-10
      - medium

@@ -364,7 +364,7 @@ version 1.0.
    * - setup slack at SS, hold slack at FF
      - +19.4 ps, +8.6 ps
    * - clock insertion delay and skew at SS
-     - 362.7 ps and 67.5 ps (own check); 351.6 ps in run 14
+     - 362.7 ps and 67.5 ps (own check); 351.6 ps in run 14 (commit a3b94bf)
    * - clock-pin slew at TT
      - 39.4 ps
    * - signal slew over the limit
@@ -387,7 +387,7 @@ Three misses stand in ``signoff/pending`` with their figures: 3 signal slew
 pins at SS on nets that the router lengthened, 4 V1.S.2 markers at the pin
 access of the ``ICGx8DC`` clock gates, and the clock insertion delay
 (362.7 ps with the clock rule at the minimum width, 351.6 ps with the
-160 nm rule in run 14). Run 16 (commit d511122) brought back the 160 nm rule
+160 nm rule in run 14, commit a3b94bf). Run 16 (commit d511122) brought back the 160 nm rule
 at 80 nm spacing and moved the ECO's slew buffers halfway to the far load;
 it read 361.5 ps, one slew pin and 8 router markers beside the wide clock
 nets, so taps of 8 drivers, common to runs 15 and 16, cost the insertion

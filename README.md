@@ -27,7 +27,7 @@ delay against 350 ps. Every other own script passes. Each miss stands in
 `signoff/pending` with its figure and cause. Run 16 (commit d511122: the 160 nm clock rule at 80 nm spacing, slew
 buffers halfway to the far load) did worse: 8 router markers beside the wide
 clock nets and insertion 361.5 ps (`runs/r15-release.rst`, Section 4). The
-landed flow goes back to taps of 6 drivers, as in run 14 (351.6 ps); that
+landed flow goes back to taps of 6 drivers, as in run 14 (commit a3b94bf, 351.6 ps); that
 flow has not been run as a whole.
 
 ## Targets and results
@@ -96,7 +96,7 @@ build/flow/views.
   `ICGx8DC_ASAP7_75t_SL` gate beside a cell of the next row. The router's
   technology LEF has no such rule. No fix has been tried (`runs/r14-closure.rst`).
 - **Clock insertion delay** (own check, failed): 354.7 ps in run 12, 351.6 ps
-  in run 14 (taps of 6 drivers, 160 nm rule at 64 nm spacing), 362.7 ps in
+  in run 14 (commit a3b94bf: taps of 6 drivers, 160 nm rule at 64 nm spacing), 362.7 ps in
   run 15 and 361.5 ps in run 16 (taps of 8 drivers), against 350 ps. The
   latest registers are the gated ones of the dense estimator region; the
   tree runs nine buffer stages from the pin. Three tree versions were also
@@ -111,7 +111,7 @@ build/flow/views.
 - The design is above the specification's estimate of 47,000 placed cells
   even at `MIRROR_TAPS` = 1 (block specification, Section 12): 53,971
   synthesized and 60,252 routed.
-- Hold buffers: 703 in run 14's final block against about 4,950 in run 12;
+- Hold buffers: 703 in run 14's final block (commit a3b94bf) against about 4,950 in run 12 (commit 56c7367);
   232 of them on shift paths between flops of the same leaf or tap were not
   read one by one (`runs/r14-closure.rst`, Section 2.6).
 - Five mutants survive the sign-off draw (numbers 5, 28, 95, 99 and 108 at

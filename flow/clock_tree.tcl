@@ -12,6 +12,8 @@
 # are split into groups of at most tap_limit, each fed by a tap buffer at
 # the group's centroid. A gated register thus sits behind a gate where an
 # ungated one sits behind a leaf buffer, at the same depth of the tree.
+# Where a node would drive more than node_fanout buffers, because crowded
+# boxes below it are split, it is split into several buffers at its level.
 #
 # Nets take the name of their driver with the suffix _net, so that no net
 # is named like an instance.
@@ -204,13 +206,36 @@ proc ctree::grow {input_net box items level} {
     }
     return
   }
-  lassign [centroid $items] x y
-  set net [buffer $node_master clkbuf_h${level}_[incr count] $input_net $x $y 1]
-  if {$level <= 2} {
-    lappend upper_nets $net
-  }
+  # A node whose crowded children are split hangs every one of their
+  # quadrant buffers on its net (run 16: 13 loads, 52.8 fF and 49.5 ps on
+  # the latest registers' branch). Such a node is split in turn, at the
+  # same depth, into buffers of at most node_fanout loads each.
+  set groups {}
+  set group {}
+  set group_loads 0
   foreach quadrant [quadrants $box $items] {
-    grow $net {*}$quadrant [expr {$level + 1}]
+    set loads 1
+    if {$level + 1 == $depth - 1 && [tap_count [lindex $quadrant 1]] > $node_fanout} {
+      set loads [llength [quadrants {*}$quadrant]]
+    }
+    if {[llength $group] && $group_loads + $loads > $node_fanout} {
+      lappend groups $group
+      set group {}
+      set group_loads 0
+    }
+    lappend group $quadrant
+    incr group_loads $loads
+  }
+  lappend groups $group
+  foreach group $groups {
+    lassign [centroid [concat {*}[lmap quadrant $group { lindex $quadrant 1 }]]] x y
+    set net [buffer $node_master clkbuf_h${level}_[incr count] $input_net $x $y 1]
+    if {$level <= 2} {
+      lappend upper_nets $net
+    }
+    foreach quadrant $group {
+      grow $net {*}$quadrant [expr {$level + 1}]
+    }
   }
 }
 

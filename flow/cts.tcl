@@ -22,8 +22,8 @@ set root_buffer       BUFx24_ASAP7_75t_SL
 set clock_gate_cell   ICGx8DC_ASAP7_75t_SL
 set gate_fanout       12
 set gate_span         30.0
-set rule_width        0.160
-set rule_spacing      0.080
+set rule_width        0.032
+set rule_spacing      0.064
 set tree_setup_margin 5
 set tree_hold_margin  10
 
@@ -203,7 +203,9 @@ proc nearest_row_point {x y} {
 # the band is cut into equal segments of at most trunk_spacing, with a buffer
 # at the end of each. A site with no row near it (over a macro) is left to
 # the wire. One BUFx24 drives the whole 255 um to the root, where run 12
-# spent 100 ps in three trunk stages.
+# spent 100 ps in three trunk stages; two stages (trunk_spacing 120) read
+# 3.8 ps later at the root than one on run 17's placement (tree-stage
+# estimate).
 lassign [nearest_row_point $pin_x $pin_y] distance start_x start_y
 set sites [list [list $start_x $start_y]]
 set rise     [expr {abs($root_y - $start_y)}]
@@ -269,19 +271,22 @@ set made [ctree::build $root_net $sram_pins]
 puts "CTS: quadrant tree of depth $ctree::depth, [llength $made] buffers"
 restitch_by_clock $report_dir/scan_chains.txt
 
-# The trunk and the two upper levels carry the long wires on a 160 nm rule
-# on M6 and M7. The deck allows only odd multiples of the 32 nm minimum width
-# there (M6.W.3 and M7.W.3 broke on twice the width in run 12), and 160 nm is
-# the first wide width of the technology LEF's width table. Beside a wire
-# wider than 33 nm the LEF wants 72 nm, which run 14's 64 nm missed once.
-create_ndr -name clock_wide -width [list M6 $rule_width M7 $rule_width] \
+# The trunk and the two upper levels carry the long wires at the minimum
+# width and twice the spacing on M6 and M7. Twice the width broke M6.W.3 and
+# M7.W.3 in run 12 (the deck allows only odd multiples of 32 nm). A 160 nm
+# rule gained nothing: the kit's extraction rules hold one width, so the
+# trunk extracted at the minimum width's figure (trunk stage 99.9 ps in run
+# 16 at 160 nm against 99.0 ps in run 15 at the minimum width), and beside
+# the wide wires the router's checker found 1 marker at 64 nm spacing (run
+# 14) and 8 at 80 nm (run 16), the minimum width none (run 15).
+create_ndr -name clock_spaced -width [list M6 $rule_width M7 $rule_width] \
   -spacing [list M6 $rule_spacing M7 $rule_spacing]
-set rule [$block findNonDefaultRule clock_wide]
+set rule [$block findNonDefaultRule clock_spaced]
 set rule_nets [concat [lmap inst $trunk { [$inst findITerm Y] getNet }] $ctree::upper_nets]
 foreach net $rule_nets {
   $net setNonDefaultRule $rule
 }
-puts "CTS: [llength $rule_nets] trunk and upper tree nets on the wide rule"
+puts "CTS: [llength $rule_nets] trunk and upper tree nets at twice the spacing"
 legalize {1500 300}
 
 # ----------------------------------------------------------------------------

@@ -6,6 +6,7 @@ set flow_corners {ss ff}
 source flow/setup.tcl
 source flow/report.tcl
 source flow/legalize.tcl
+source flow/cut_spacing.tcl
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -15,7 +16,13 @@ set cts_upper_layers M6-M7
 # at SS rather than to a bare zero.
 set eco_setup_margin 20
 set eco_hold_margin  8
-set eco_slew_buffer  BUFx6f_ASAP7_75t_R
+set eco_slew_buffer  BUFx12f_ASAP7_75t_R
+# Nets whose load pins stand within this share of their slew limit get a
+# buffer: run 16 left one pin at 320.7 ps against 320 after its buffers.
+set eco_slew_margin  0.10
+set eco_slew_limit   320
+# Rounds of the cut-spacing repair after the ECO's route
+set cut_rounds       2
 
 set ::clock_tree_built 1
 load_stage $build_dir/5_route.odb
@@ -53,6 +60,12 @@ proc violation_counts {} {
 write_timing_reports 5_eco_start
 set start [violation_counts]
 puts "ECO: start $start"
+
+# Diagonal V1 pairs that the router's LEF allows and the deck does not
+# (flow/cut_spacing.tcl); their nets are routed again with the sites blocked.
+set cut_pairs [cuts::conflicts $block]
+cuts::write_report $cut_pairs $report_dir/5_route_cuts.txt
+puts "ECO: [llength $cut_pairs] diagonal V1 pairs closer than $cuts::corner_limit_nm nm after detailed route"
 # ECO_APPLY=0 passes the routed database on unchanged, with the figures
 # above, for a run whose incremental route has failed; the stage says so.
 if {[info exists ::env(ECO_APPLY)] && !$::env(ECO_APPLY)} {
@@ -61,7 +74,7 @@ if {[info exists ::env(ECO_APPLY)] && !$::env(ECO_APPLY)} {
   exit
 }
 set clean [expr {[dict get $start setup_ps] >= 0 && [dict get $start hold_ps] >= 0
-  && [dict get $start slew] == 0 && [dict get $start cap] == 0}]
+  && [dict get $start slew] == 0 && [dict get $start cap] == 0 && [llength $cut_pairs] == 0}]
 if {$clean} {
   puts "ECO: nothing to repair, the routed database is passed on"
   write_db $build_dir/5_eco.odb
@@ -99,13 +112,22 @@ set_dont_use $dont_use_cells
 # repair_design judges a routed net by wire load once the extraction is
 # read, and leaves slice registers at their size, so in run 14 eight pins
 # stayed over the limit on nets that the router had taken two to four times
-# their length. Each such net gets a buffer halfway between its driver and
-# its farthest load over the limit, which splits a long wire's resistance
-# as well as the driver's load (run 15 left 3 pins with the buffer beside
-# the driver), and its wires are routed again below.
+# their length. The load pins of such a net that stand within the margin of
+# the limit, or over it, get a buffer of their own, halfway between the
+# driver and their centroid, which splits the long wire's resistance as well
+# as the driver's load; the driver keeps its near loads. Runs 15 and 16 hung
+# every load on the new buffer, which left 3 pins and 1 pin over the limit;
+# a trial with a margin and a BUFx6f_ASAP7_75t_R for all loads left 50
+# scan-enable pins at up to 392 ps, where repair had built a tree. The nets'
+# wires are routed again below.
+#
+# The limit is tightened by the margin while the report is read, and set
+# back to the library's value after.
+set_max_transition [expr {(1.0 - $eco_slew_margin) * $eco_slew_limit}] [current_design]
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set slew_report [utl::teeStringEnd]
+set_max_transition $eco_slew_limit [current_design]
 set slew_nets {}
 set escape_brackets {[ \\[ ] \\]}
 foreach line [split $slew_report \n] {
@@ -116,33 +138,37 @@ foreach line [split $slew_report \n] {
     }
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] && [get_property $pin direction] eq "input"} {
-      dict lappend slew_nets [get_full_name $net] [sta::sta_to_db_pin $pin]
+      dict lappend slew_nets [get_full_name $net] $pin
     }
   }
 }
 set dbu [$block getDbUnitsPerMicron]
 set slew_buffers 0
-dict for {net_name iterms} $slew_nets {
+set slew_loads 0
+dict for {net_name pins} $slew_nets {
+  set iterms [lmap pin $pins { sta::sta_to_db_pin $pin }]
   set net [[lindex $iterms 0] getNet]
   if {[$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
     continue
   }
   lassign [[$net getFirstOutput] getAvgXY] found dx dy
-  set far_x $dx
-  set far_y $dy
+  set sx 0
+  set sy 0
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] found lx ly
-    if {abs($lx - $dx) + abs($ly - $dy) > abs($far_x - $dx) + abs($far_y - $dy)} {
-      set far_x $lx
-      set far_y $ly
-    }
+    set sx [expr {$sx + $lx}]
+    set sy [expr {$sy + $ly}]
   }
+  set cx [expr {$sx / double([llength $iterms])}]
+  set cy [expr {$sy / double([llength $iterms])}]
   incr slew_buffers
-  insert_buffer -net [get_nets [string map $escape_brackets $net_name]] -buffer_cell $eco_slew_buffer \
-    -location [list [expr {($dx + $far_x) / 2.0 / $dbu}] [expr {($dy + $far_y) / 2.0 / $dbu}]] \
+  incr slew_loads [llength $pins]
+  insert_buffer -load_pins $pins -buffer_cell $eco_slew_buffer \
+    -location [list [expr {($dx + $cx) / 2.0 / $dbu}] [expr {($dy + $cy) / 2.0 / $dbu}]] \
     -buffer_name eco_slew_$slew_buffers -net_name eco_slew_${slew_buffers}_net
 }
-puts "ECO: $slew_buffers buffers on [dict size $slew_nets] nets over the slew limit after repair"
+puts "ECO: $slew_buffers buffers for $slew_loads load pins within\
+  [expr {round(100 * $eco_slew_margin)}]% of the slew limit or over it after repair"
 
 # Cells that the repair left alone are locked, so that legalization moves
 # only new and resized ones.
@@ -192,17 +218,43 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set cut_nets [cuts::block_sites $block $cut_pairs]
+foreach net $cut_nets {
+  dict set changed [$net getName] $net
+}
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: $added cells added, $resized resized, $moved moved, [dict size $changed] nets to route again"
+puts "ECO: $added cells added, $resized resized, $moved moved, [dict size $changed] nets to route again\
+  ([llength $cut_nets] for V1 spacing)"
 
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
-
+cuts::clear_blockages
 set violations [drc_violations $report_dir/5_eco_drc.rpt]
+
+# The route may leave new pairs on the nets that it drew: each round blocks
+# their sites and routes those nets again on the guides they have.
+for {set round 1} {$round <= $cut_rounds} {incr round} {
+  set cut_pairs [cuts::conflicts $block]
+  puts "ECO: [llength $cut_pairs] diagonal V1 pairs after route [expr {$round}]"
+  if {![llength $cut_pairs] || $violations} {
+    break
+  }
+  foreach net [cuts::block_sites $block $cut_pairs] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+  cuts::clear_blockages
+  set violations [drc_violations $report_dir/5_eco_drc.rpt]
+}
+set cut_pairs [cuts::conflicts $block]
+cuts::write_report $cut_pairs $report_dir/5_eco_cuts.txt
+puts "ECO: [llength $cut_pairs] diagonal V1 pairs left, see $report_dir/5_eco_cuts.txt"
 
 global_connect
 write_db $build_dir/5_eco.odb

@@ -166,14 +166,17 @@ about 465 um of wire from the pin, so the upper tree uses SLVT buffers on M6
 and M7.
 
 The trunk runs from the pin north through the first channel and east along
-the band to the root, a ``BUFx24`` at the centre of the extent of the tree's
-sinks (about 161, 100 um). A ``BUFx24`` beside the pin drives the whole
-255 um to the root on a wide rule, where run 12 spent 100 ps in three
-``BUFx16f`` stages at the minimum width. With the pin at the corner, every path of a balanced tree then runs the
-trunk and about half the extent, about 510 um in all, which is the least
-that the farthest sinks in the north-east need anyway. The fix of DR-9
-(design review) put the root in the centre band; the extent's centre lies in
-that band and keeps the four quadrants of the tree alike.
+the band to the root, a ``BUFx24`` in the band 40 um west of the centre of
+the extent of the tree's sinks (about 121, 100 um). A ``BUFx24`` beside the
+pin drives the whole trunk to the root, where run 12 spent 100 ps in three
+``BUFx16f`` stages at the minimum width; two stages read 3.8 ps later at the
+tree stage than one. The fix of DR-9 (design review) put the root in the
+centre band near x = 120 um. Runs 14 to 17 stood it at the extent's centre
+(161, 100 um), where the trunk's 217 um from the first buffer took 100 ps
+and run 17 read 355.2 ps of insertion; 40 um west, the tree-stage estimate
+read 7.5 ps less at 64.0 ps of skew (``runs/r17-closure.rst``), and further
+west the east half's longer branches give the gain back while the skew nears
+its limit.
 
 Below the root the project's own quadrant tree (``flow/clock_tree.tcl``)
 replaces the tool's tree builder, which missed both targets in the trials of
@@ -184,16 +187,20 @@ three such levels lead to the taps. In each last-level quadrant the drivers
 cluster of at most 12 ungated registers) are split into groups of at most
 six, each fed by a ``BUFx24`` tap at its centroid. A last-level buffer whose
 quadrant would need more than eight taps is replaced by one buffer for each
-of its four quadrants, at the same depth. Every clock gate is first cloned
+of its four quadrants, at the same depth, and a buffer above whose net would
+then carry more than eight of them is split at its own level into buffers of
+at most eight loads each. Every clock gate is first cloned
 so that each copy drives at most 12 registers within 30 um (width plus
 height) directly, and every gate and clone is
 ``ICGx8DC_ASAP7_75t_SL``, so that a gated register sits behind one gate as an
 ungated one sits behind one leaf buffer, at the same depth. The SRAM clock
 pins are taken off the clock before the tree and each gets a ``BUFx12f``
-beside its pin at the leaf level. The trunk and the two upper levels take a
-160 nm rule on M6 and M7 at twice the minimum spacing: the deck allows only
-odd multiples of the 32 nm minimum width there, and the technology LEF's
-width table lists 160 nm as the first wide width. Nets are named after their
+beside its pin at the leaf level. The trunk and the two upper levels take
+the minimum width at twice the spacing on M6 and M7: the deck allows only odd
+multiples of the 32 nm minimum width there, and a 160 nm rule extracted as
+the minimum width does (the kit's extraction rules hold one width) while it
+drew router markers beside its wires at 64 and 80 nm spacing (runs 14 and
+16). Nets are named after their
 driver with the suffix ``_net``.
 
 Clock gates are instances of ``iqc_clock_gate`` (``ICGx1_ASAP7_75t_L``, test

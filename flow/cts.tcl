@@ -17,6 +17,7 @@ source flow/scan.tcl
 # The tree itself is flow/clock_tree.tcl, with its buffers and limits.
 set cts_upper_layers  M6-M7
 set trunk_spacing     300.0
+set root_west         40.0
 set trunk_buffer      BUFx24_ASAP7_75t_SL
 set root_buffer       BUFx24_ASAP7_75t_SL
 set clock_gate_cell   ICGx8DC_ASAP7_75t_SL
@@ -164,15 +165,20 @@ legalize {1500 300}
 # ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
-# The root stands at the centre of the extent of the tree's sinks: the
-# ungated registers, the clock gates and the SRAM clock pins. Every path
-# from the pin then runs the trunk and about half the extent, the least
-# that a balanced tree allows with the pin at the corner (doc/plan.rst,
-# Section 5).
+# The root stands in the centre band, root_west west of the centre of the
+# extent of the tree's sinks (the ungated registers, the clock gates and
+# the SRAM clock pins), near x = 120 um, where the fix of DR-9 of the design
+# review puts it (doc/plan.rst, Section 5). At the centre itself (x = 161 um, runs 14 to 17) the trunk
+# from the pin's corner took 100 ps in its 217 um of wire, and run 17 read
+# 355.2 ps of insertion. On run 17's placement the tree-stage estimate read
+# 355.1, 350.7, 347.6, 346.1 and 350.5 ps with the root 0, 20, 40, 60 and
+# 80 um west, at a skew of 54.4, 54.4, 64.0, 74.8 and 85.0 ps: beyond 40 um
+# the east half's longer branches give back what the trunk saves, and the
+# skew nears its 80 ps limit.
 set sinks [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 lassign [ctree::extent [lmap iterm [concat $sinks $sram_pins] { list $iterm {*}[iterm_center $iterm] }]] \
   x0 y0 x1 y1
-set root_x [expr {($x0 + $x1) / 2}]
+set root_x [expr {($x0 + $x1) / 2 - round($root_west * $dbu)}]
 set root_y [expr {($y0 + $y1) / 2}]
 
 set pin_box [lindex [[$block findBTerm clk] getBPins] 0]

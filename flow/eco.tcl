@@ -17,8 +17,8 @@ set cts_upper_layers M6-M7
 set eco_setup_margin 20
 set eco_hold_margin  8
 set eco_slew_buffer  BUFx12f_ASAP7_75t_R
-# Nets whose load pins stand within this share of their slew limit get a
-# buffer: run 16 left one pin at 320.7 ps against 320 after its buffers.
+# Load pins within this share of their slew limit get a buffer: run 16
+# left one pin at 320.7 ps against 320 after its buffers.
 set eco_slew_margin  0.10
 set eco_slew_limit   320
 # Rounds of the cut-spacing repair after the ECO's route
@@ -122,7 +122,13 @@ set_dont_use $dont_use_cells
 # wires are routed again below.
 #
 # The limit is tightened by the margin while the report is read, and set
-# back to the library's value after.
+# back to the library's value after. A trial at 10% on run 16's routed
+# database left one net, from a slice register 90 um to its far load, at
+# 322.7 ps, because the ECO routed it again, after a change to one of its
+# cells, 17% longer than before (18.8 to 22.0 fF). At 15% the same trial
+# put 121 buffers (73 at 10%), and its route stopped on DRT-1231 (no access
+# point for the SE pin of a register beside one of the new buffers), so
+# the margin stays at 10%.
 set_max_transition [expr {(1.0 - $eco_slew_margin) * $eco_slew_limit}] [current_design]
 utl::teeStringBegin
 report_check_types -max_slew -violators

@@ -136,3 +136,26 @@ earliest arrival in the FF view, the largest difference is 1.8 ps at SS
      - 1.7
 
 The routed database has not been through these checks yet.
+
+V1 corner spacing in the ECO
+============================
+
+``flow/cut_spacing.tcl`` finds diagonal pairs of V1 cuts closer than the
+deck's 23 nm (V1.S.2), which the router's technology LEF (18 nm) allows;
+the ECO blocks the router's cut of each pair and routes its net again. Run
+on the routed database of run 16, which sign-off had failed on four V1.S.2
+markers, it reported 9 pairs, the four markers among them (the other five
+are the same pattern, 18.4 and 20.6 nm, which the deck did not mark):
+
+.. code-block:: text
+
+   ECO: 9 diagonal V1 pairs closer than 23 nm after detailed route
+   262.189  81.153  20.6 ...u_write_gate.u_icg_clone_4 (0) clkbuf_tap_315_net (1)
+   268.453  68.193  20.6 ...entry[55].u_gate.u_icg (0) clkbuf_tap_294_net (1)
+   307.981  76.293  20.6 ...entry[18].u_gate.u_icg_clone_1 (0) clkbuf_tap_354_net (1)
+   163.823  95.733  18.4 ...u_mirror_gate.u_icg_clone_1 (0) clkbuf_tap_168_net (1)
+
+The ECO stage of this flow, run on that routed database in a scratch
+folder, then read ``0 diagonal V1 pairs after route 1`` with 0 router
+violations. At 27 or 30 nm (V1.S.4, V1.S.3) the finder reported 2,053
+pairs at 25.5 nm that the deck passed, so only the 23 nm rule is applied.

@@ -54,6 +54,39 @@ second trunk stage costs more in its buffer than it saves in the 217 um
 wire (root reached at 145.5 ps against 141.7 ps), so the trunk keeps one
 stage.
 
+After run 17 had read 355.2 ps with the split tree, the root was moved west
+along the band from the centre of the sinks' extent (x = 161 um), again on
+the same placement and at the tree stage. The trunk from the first buffer
+shortens from 217 um while the east half's branches lengthen:
+
+.. list-table::
+   :header-rows: 1
+
+   * - root
+     - insertion (ps)
+     - skew (ps)
+   * - at the centre (run 17)
+     - 355.1
+     - 54.4
+   * - 20 um west
+     - 350.7
+     - 54.4
+   * - 40 um west (x = 121 um)
+     - 347.6
+     - 64.0
+   * - 60 um west
+     - 346.1
+     - 74.8
+   * - 80 um west
+     - 350.5
+     - 85.0
+
+40 um west stands where the design review's fix of DR-9 puts the root
+(centre band near x = 120 um), keeps 16 ps of skew margin, and is taken.
+A check of the port registers' arrivals against the mean on these
+estimates (a scratch script, not sign-off's measure) read 37.6 ps at the
+centre and 32.3 ps at 40 um west, so the port skew is not expected to grow.
+
 1.2 ECO on run 16's routed database
 -----------------------------------
 
@@ -89,3 +122,75 @@ which the ECO routed again after a change to one of its cells, 17% longer
 route of that trial stopped with no access point for the scan-enable pin of
 a register whose row neighbour below was one of the new buffers; the flow
 keeps 10%.
+
+2 Run 17
+========
+
+Run 17 is one uninterrupted ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean clone of commit a240687 with an empty build folder, on 8 threads:
+the V1 repair and the 10% slew step in the ECO, the crowded-node split in
+the tree, and the clock rule at the minimum width and twice the spacing.
+Its pending list was still run 15's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis to detailed placement
+     - 353 s
+     - -2.3 ps at placement
+   * - clock tree
+     - 142 s
+     - -1.5 ps setup, +6.4 ps hold (estimate)
+   * - global route and repair
+     - 1,541 s
+     - no overflow; -25.1 ps setup, +14.8 ps hold, 60,238 cells
+   * - detailed route
+     - 1,560 s
+     - 0 violations, 14.8 GB peak
+   * - extraction and ECO
+     - 1,192 s
+     - start -3.2 ps, +6.4 ps, 55 slew pins, 4 diagonal V1 pairs; 54
+       buffers for 176 load pins, 78 cells added, 6 resized; end +11.7 ps,
+       +8.1 ps, 0 slew pins, 0 V1 pairs, 0 router violations
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row snaefell_iqc:electrical: remove the row
+   FAIL  drc          3 of 4 items passed
+         fail pending/*: nothing fails under the pending row snaefell_iqc:drc: remove the row
+   SIGNOFF FAIL snaefell_iqc (not signed off): 26 passed; failed: drc, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL clock: insertion delay 355.2 ps over 350 ps (extracted)
+
+Both sign-off items failed only on their stale pending rows: no slew pin
+and no V1.S.2 marker was left (the deck's V1.S.4 markers, 1,083 in the
+windows drawn, are of a class that stock blocks break too). Every other
+sign-off item and every own check passed except the insertion delay:
+setup +11.7 ps, hold +8.7 ps, static drop 1.854%, clock-pin slew 37.9 ps,
+port skew 23.7 ps, 60,316 cells, 68.9 mW, all 14 view checks.
+
+The latest register is now in the output FIFO, 355.2 ps, and the skew fell
+from 69.3 (run 14) to 57.6 ps. The extracted path:
+
+.. code-block:: text
+
+   clk (in)                        16.5   16.5
+   clk_trunk_1/Y  BUFx24            29.2   45.7
+   clk_trunk_2/Y  BUFx24 (root)     99.6  145.4   217 um of trunk wire
+   clkbuf_h1_77/Y BUFx24, 6 loads   49.4  194.7
+   clkbuf_h2_339/Y BUFx24, 8 loads  55.2  249.9
+   clkbuf_h3_374/Y BUFx24, 8 loads  35.5  285.4
+   clkbuf_tap_376/Y BUFx24, 6 loads 36.5  322.0
+   u_network.u_output.entry[24].u_gate.u_icg/GCLK  23.6  345.6
+   u_network.u_output.entry[24].value_q_reg[2]/CLK  9.6  355.2
+
+The split brought the estimator's registers (run 14's latest) to 350.2 ps,
+1.4 ps better than run 14, where the estimate had promised 8.7 ps; the
+output FIFO's branch came out 3.6 ps over run 14's worst. The trunk is the
+largest single stage, so the next change moves the root west along the band
+(Section 1.1 of this record has the tree-stage figures; ``flow/cts.tcl``
+holds them too).

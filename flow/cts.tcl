@@ -17,7 +17,7 @@ source flow/scan.tcl
 # The tree itself is flow/clock_tree.tcl, with its buffers and limits.
 set cts_upper_layers  M6-M7
 set trunk_spacing     300.0
-set root_west         40.0
+set root_west         0.0
 set trunk_buffer      BUFx24_ASAP7_75t_SL
 set root_buffer       BUFx24_ASAP7_75t_SL
 set clock_gate_cell   ICGx8DC_ASAP7_75t_SL
@@ -165,16 +165,16 @@ legalize {1500 300}
 # ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
-# The root stands in the centre band, root_west west of the centre of the
-# extent of the tree's sinks (the ungated registers, the clock gates and
-# the SRAM clock pins), near x = 120 um, where the fix of DR-9 of the design
-# review puts it (doc/plan.rst, Section 5). At the centre itself (x = 161 um, runs 14 to 17) the trunk
-# from the pin's corner took 100 ps in its 217 um of wire, and run 17 read
-# 355.2 ps of insertion. On run 17's placement the tree-stage estimate read
-# 355.1, 350.7, 347.6, 346.1 and 350.5 ps with the root 0, 20, 40, 60 and
-# 80 um west, at a skew of 54.4, 54.4, 64.0, 74.8 and 85.0 ps: beyond 40 um
-# the east half's longer branches give back what the trunk saves, and the
-# skew nears its 80 ps limit.
+# The root stands in the centre band at the centre of the extent of the
+# tree's sinks (the ungated registers, the clock gates and the SRAM clock
+# pins), moved root_west along the band towards the pin. Every path from the
+# pin then runs the trunk and about half the extent (doc/plan.rst, Section
+# 5). At the centre the trunk from the pin's corner takes 100 ps in its
+# 217 um of wire (run 17: 355.2 ps of insertion). On run 17's placement the
+# tree-stage estimate read 355.1, 350.7, 347.6, 346.1 and 350.5 ps with the
+# root 0, 20, 40, 60 and 80 um west, at a skew of 54.4, 54.4, 64.0, 74.8
+# and 85.0 ps; at 40 um west global route read -157.8 ps on the SRAM write
+# data (run 18, runs/r17-closure.rst), so the root stays at the centre.
 set sinks [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 lassign [ctree::extent [lmap iterm [concat $sinks $sram_pins] { list $iterm {*}[iterm_center $iterm] }]] \
   x0 y0 x1 y1

@@ -97,9 +97,12 @@ The first review found the thirteen faults below.
        354 ps against 350 ps.
      - SLVT trunk buffers, the upper tree on M6 and M7, and the root in the
        centre band.
-     - Insertion and skew script on the routed, extracted database: run 15
-       (commit fef5b7c) reads 362.7 ps and 67.5 ps (insertion missed, skew met), run 14 (a3b94bf)
-       351.6 ps and 69.3 ps.
+     - Insertion and skew script on the routed, extracted database: run 19
+       (commit 6c0f44f) reads 355.2 ps and 57.6 ps (insertion missed, skew
+       met) with the root at the centre of the sinks' extent; run 18
+       (commit a194b10), with the root 40 um west in the centre band as
+       this fix puts it, read 337.2 ps and 67.5 ps, but its ECO left slew
+       pins (``runs/r17-closure.rst``).
    * - DR-10
      - medium
      - The hold exception on wd_in also covered the coefficient macros,

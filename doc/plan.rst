@@ -166,17 +166,17 @@ about 465 um of wire from the pin, so the upper tree uses SLVT buffers on M6
 and M7.
 
 The trunk runs from the pin north through the first channel and east along
-the band to the root, a ``BUFx24`` in the band 40 um west of the centre of
-the extent of the tree's sinks (about 121, 100 um). A ``BUFx24`` beside the
-pin drives the whole trunk to the root, where run 12 spent 100 ps in three
-``BUFx16f`` stages at the minimum width; two stages read 3.8 ps later at the
-tree stage than one. The fix of DR-9 (design review) put the root in the
-centre band near x = 120 um. Runs 14 to 17 stood it at the extent's centre
-(161, 100 um), where the trunk's 217 um from the first buffer took 100 ps
-and run 17 read 355.2 ps of insertion; 40 um west, the tree-stage estimate
-read 7.5 ps less at 64.0 ps of skew (``runs/r17-closure.rst``), and further
-west the east half's longer branches give the gain back while the skew nears
-its limit.
+the band to the root, a ``BUFx24`` at the centre of the extent of the tree's
+sinks (about 161, 100 um). A ``BUFx24`` beside the pin drives the whole
+217 um to the root, where run 12 spent 100 ps in three ``BUFx16f`` stages at
+the minimum width; two stages read 3.8 ps later at the tree stage than one.
+With the pin at the corner, every path of a balanced tree then runs the
+trunk and about half the extent. The fix of DR-9 (design review) put the
+root in the centre band near x = 120 um. There, 40 um west of the centre
+(runs 18 and 20, commits a194b10 and 6f26c8e), the insertion delay fell to
+337 ps, but global route read -157.8 ps on the SRAM write data and the ECO
+left slew pins on the nets that it routed again, so the landed flow keeps
+the root at the centre (``runs/r17-closure.rst``).
 
 Below the root the project's own quadrant tree (``flow/clock_tree.tcl``)
 replaces the tool's tree builder, which missed both targets in the trials of
@@ -352,10 +352,9 @@ on one chain alone.
 10 Results
 ==========
 
-The figures below come from run 15 (``runs/r15-release.rst``), one
-uninterrupted ``make signoff`` from a clean clone of commit fef5b7c, timed
-by signoff with extracted parasitics and 5% OCV. It is the release run of
-version 1.0.
+The figures below come from run 19 (``runs/r17-closure.rst``, Section 5),
+one uninterrupted ``make signoff`` from a clean clone of commit 6c0f44f,
+timed by signoff with extracted parasitics and 5% OCV.
 
 .. list-table::
    :header-rows: 1
@@ -365,41 +364,41 @@ version 1.0.
    * - die and core
      - 321.408 x 200.880 um die, 317.088 x 196.560 um core, 1.600:1
    * - utilization, (cells + macros) / core
-     - 53.56% at the start, 56.96% routed
+     - 53.56% at the start, 57.01% routed
    * - cells, cell area
-     - 60,252 cells, 9,850 um2 (53,971 synthesized)
+     - 60,316 cells, 9,882 um2 (53,971 synthesized)
    * - setup slack at SS, hold slack at FF
-     - +19.4 ps, +8.6 ps
+     - +11.7 ps, +8.7 ps
    * - clock insertion delay and skew at SS
-     - 362.7 ps and 67.5 ps (own check); 351.6 ps in run 14 (commit a3b94bf)
-   * - clock-pin slew at TT
-     - 39.4 ps
+     - 355.2 ps and 57.6 ps (own check); 337.2 ps and 67.5 ps with the
+       root 40 um west (run 18, commit a194b10)
+   * - clock-pin slew at TT, port-register skew
+     - 37.9 ps, 23.7 ps
    * - signal slew over the limit
-     - 3 pins at SS, worst 361.9 ps
+     - none over (electrical 13 of 13 items)
    * - router markers, DRC, LVS
-     - 0, 4 V1.S.2 in the windows drawn, pass
+     - routing 0 markers, DRC 0 beyond the classes that stock blocks break too, in the windows drawn, LVS pass
    * - static IR drop, power
-     - 1.85%, 68.2 mW on the workload
+     - 1.85% (12.98 mV), 68.9 mW on the workload
    * - SLVT share
-     - 12.3% of cells
+     - 12.5% of cells
    * - throughput, latency
      - 1.0627 Gtones/s, 15 cycles
-   * - coverage, mutants
-     - 99.76% of lines, 98.84% of branches, 93.3% of 30 and 85% of 20
+   * - mutants
+     - 93.3% of 30 and 85% of 20
 
 11 Open items
 =============
 
-Three misses stand in ``signoff/pending`` with their figures: 3 signal slew
-pins at SS on nets that the router lengthened, 4 V1.S.2 markers at the pin
-access of the ``ICGx8DC`` clock gates, and the clock insertion delay
-(362.7 ps with the clock rule at the minimum width, 351.6 ps with the
-160 nm rule in run 14, commit a3b94bf). Run 16 (commit d511122) brought back the 160 nm rule
-at 80 nm spacing and moved the ECO's slew buffers halfway to the far load;
-it read 361.5 ps, one slew pin and 8 router markers beside the wide clock
-nets, so taps of 8 drivers, common to runs 15 and 16, cost the insertion
-delay. The landed flow has taps of 6 drivers again and has not been run as
-a whole.
+The clock insertion delay stands in ``signoff/pending`` with run 19's
+355.2 ps against 350 ps. The root at the centre of the sinks' extent leaves
+100 ps in the trunk. With the root 40 um west (run 18) the insertion delay
+read 337.2 ps, but the ECO left 14 slew pins on a scan-enable net, and a
+second ECO round (run 20, commit 6f26c8e, restarted on run 18's database)
+left 5 slew pins (worst 325.7 ps) and an unbuffered scan_in[0] on nets that it had routed again. A slew repair that holds
+through the ECO's own route is the open step. The flow puts no buffer after a ``scan_in``
+port, which sign-off fails where hold repair does not happen to put one
+there (run 20); that is open too.
 
 12 Size
 =======
@@ -434,7 +433,7 @@ single mirror tap corrects an image that is flat over each 64-tone group,
 which the model's calibration test brings from 23.6 dB to better than 50 dB
 of image rejection.
 
-The routed block of run 15 holds 60,252 cells (tie cells, clock tree, hold
-and repair buffers and gate clones included), 28% above the specification's
-estimate of 47,000. Run 12 held 63,350; the chains restitched by clock
+The routed block of run 19 holds 60,316 cells (tie cells, clock tree,
+hold and repair buffers and gate clones included), 28% above the
+specification's estimate of 47,000. Run 12 held 63,350; the chains restitched by clock
 branch took about 4,200 hold buffers out (``runs/r14-closure.rst``).

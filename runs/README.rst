@@ -219,6 +219,64 @@ iterations the run 9 placement routes globally with no overflow
        beside the 160 nm clock nets at 80 nm spacing, 1 slew pin at
        320.7 ps, insertion 361.5 ps; taps of 8 drivers, not the rule's
        width, made runs 15 and 16 slower than run 14
+   * - 17
+     - ``make signoff``, clean clone, commit a240687 (``r17-closure.rst``)
+     - routed, ECO, whole sign-off run
+     - +11.7
+     - 0.0
+     - +8.7 (FF)
+     - 0
+     - 60,316
+     - 9,882
+     - V1 pairs and slew pins repaired in the ECO, electrical and drc fail
+       only on stale pending rows; tree nodes split, skew 57.6 ps, but
+       insertion 355.2 ps in the output FIFO
+   * - 18
+     - ``make signoff``, clean clone, commit a194b10 (``r17-closure.rst``,
+       Section 3); stopped in the views
+     - routed, ECO, own checks
+     - +18.9 (ECO)
+     - 0.0
+     - +8.5 (ECO)
+     - 0
+     - 60,304
+     - not recorded
+     - root 40 um west: insertion 337.2 ps and every own check pass, but
+       14 slew pins on a scan-enable net after the ECO; sign-off not run
+   * - 19
+     - ``make signoff``, clean clone, commit 6c0f44f (``r17-closure.rst``,
+       Section 5)
+     - routed, ECO, views, whole sign-off run
+     - +11.7
+     - 0.0
+     - +8.7 (FF)
+     - 0
+     - 60,316
+     - 9,882
+     - SIGNOFF PASS (28 passed); every own check passes but the insertion delay, 355.2 ps (pending); the same block as run 17
+   * - 20
+     - ``make signoff`` at commit 6f26c8e in a copy of run 18's build
+       folder, restarted at the second ECO round (``r17-closure.rst``,
+       Section 4)
+     - second ECO round, finish, own checks, views, whole sign-off run
+     - +19.3
+     - 0.0
+     - +9.2 (FF)
+     - 0
+     - 60,316
+     - 9,894
+     - root 40 um west with a second ECO round: insertion 337.3 ps passes, but electrical fails on 5 slew pins and on scan_in[0] without a port buffer
+   * - 21
+     - ``make signoff``, clean clone, commit 6f26c8e
+     - started at 03:08 UTC beside runs 19 and 20, still in detailed
+       route when this table was written
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - an uninterrupted run of run 20's flow; its result is not recorded
 
 2 Records
 =========
@@ -227,10 +285,11 @@ The records of the runs that decided something are in this folder:
 ``r03-rotation.rst``, ``r06-buffering.rst``, ``r07-placed.rst``,
 ``r08-clock-tree.rst``, ``r10-clock-tree.rst``, ``r11-routed.rst``,
 ``r12-routed.rst``, ``r13-tree.rst``, ``r14-closure.rst`` (each class of run
-12's misses) and ``r15-release.rst``.
+12's misses), ``r15-release.rst`` and ``r17-closure.rst`` (runs 17 to 21:
+V1 spacing, ECO slew, the tree's crowded nodes and the root's position).
 ``checks-bad-input.rst`` shows the own checks failing on planted faults.
 ``mutants.rst`` holds the surviving mutants of the sign-off draw and their
 equivalence proofs.
 The placed layout of run 7 is ``placed.png``, and the final layout of
-run 15 is ``final.png``. ``signoff.csv`` holds the figures of the whole
-sign-off run of run 15, written by ``signoff run --record``.
+run 19 is ``final.png``. ``signoff.csv`` holds the figures of the whole
+sign-off run of run 19, written by ``signoff run --record``.

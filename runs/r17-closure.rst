@@ -2,9 +2,9 @@
 .. r17-closure.rst  Run record: V1 spacing, slew and the tree's crowded nodes
 .. ===========================================================================
 
-=========================================================
-Run 17: V1 spacing, ECO slew and the tree's crowded nodes
-=========================================================
+============================================================
+Runs 17 to 21: V1 spacing, ECO slew, crowded nodes, the root
+============================================================
 
 1 Trials before the run
 =======================
@@ -194,3 +194,118 @@ output FIFO's branch came out 3.6 ps over run 14's worst. The trunk is the
 largest single stage, so the next change moves the root west along the band
 (Section 1.1 of this record has the tree-stage figures; ``flow/cts.tcl``
 holds them too).
+
+3 Run 18: the root 40 um west
+=============================
+
+Run 18 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit a194b10: run 17's flow with the root 40 um west of the sinks' centre
+(121.0, 100.4 um) and the pending rows of electrical and drc dropped. It
+was stopped after its own checks, in the views, because its ECO had left
+slew pins that sign-off would fail; sign-off was not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - clock tree
+     - -0.6 ps setup, +6.4 ps hold (estimate)
+   * - global route and repair
+     - no overflow; -157.8 ps setup on ``wd_in[81]`` of two symbol SRAMs
+       (from -338.0 before repair), -62 ps on the read-gate enables of
+       port 5, +14.6 ps hold
+   * - detailed route, extraction
+     - 0 violations; ECO start -68.8 ps, +4.7 ps, 81 slew pins, 4 V1 pairs
+   * - ECO
+     - 61 buffers for 188 load pins, 93 cells added, 31 resized; end
+       +18.9 ps, +8.5 ps, 0 V1 pairs, 0 router violations, 14 slew pins
+       (scan-enable pins of port 5's read-gate clones, 320.8 to 333.9 ps)
+   * - own checks
+     - all pass: insertion 337.2 ps, skew 67.5 ps (extracted, SS), SLVT
+       12.3%, 60,304 cells, chains, slice sites, scan shift and reset
+       simulations
+
+The shorter trunk took 18 ps off the insertion delay in the extraction,
+against 7.5 ps in the tree-stage estimate. The 14 slew pins hang on one
+scan-enable net of 66 loads and 74 fF (31 clock-gate SE pins over 50 um of
+column and 35 register SE pins), driven by a BUFx16f that repair had put
+in; the ECO's slew step had not selected them.
+
+4 Run 20: a second ECO round on run 18's database
+=================================================
+
+Commit 6f26c8e adds a second ECO round (``5_eco`` to ``5_eco2``), which
+reads the first round's database and extraction. Run 20 is ``make signoff
+SIGNOFF_FLAGS=--record`` at that commit in a copy of run 18's build folder,
+restarted from the second round: the first round's stamp was rewritten by
+hand to the new ``flow/eco.tcl``, whose first-round logic the commit did
+not change (it names its input and output files from the environment), so
+run 20 is not an uninterrupted run from a clean checkout.
+
+The second round started at +18.9 ps, +8.5 ps and 14 slew pins, put 7
+buffers for 13 load pins and 5 repair cells (12 added, 22 nets routed
+again) and ended at +19.3 ps, +8.5 ps, 0 V1 pairs, 0 router violations and
+5 slew pins, now on other nets it had routed again: ``_75048_/A2`` at
+325.7 ps, two pins at 321.3 ps, and the QN of the slice register
+``g_port[0].u_port.read_data_reg[32]`` (SDFHx1, left at its size) at
+321.1 ps with its load at 321.1 ps.
+
+Its whole sign-off run ended:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 13 items passed
+         fail slew/func/SS: 5 pins over; worst _75048_/A2 0.3257 ns (at most 0.32), _71137_/A2 0.3212 ns (at most 0.32)
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
+   SIGNOFF FAIL snaefell_iqc (not signed off): 27 passed; failed: electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +19.3 ps, hold +9.2 ps, insertion 337.3 ps and skew 67.4 ps (own
+check, passes), port skew 24.7 ps, clock-pin slew 40.4 ps, drop 1.853%,
+60,316 cells, 68.9 mW, 0 DRC markers beyond the stock classes. 12 of the
+13 view checks passed; the FF hold of ``scan_in[0]`` differed from flat
+timing by 15.2 ps.
+
+``scan_in[0]`` drives the SI pin of ``g_port[1].u_port.read_data_reg[254]``
+directly, in run 18's first ECO round as in run 20: the flow puts a buffer
+before each ``scan_out`` port (``flow/scan.tcl``) but none after a
+``scan_in`` port, whose net the chains are stitched to. In runs 17 and 19
+hold repair had put a buffer there (``hold36315`` on ``scan_in[0]`` in run
+17), so the check passed there by that chance; it is a defect of the flow,
+open.
+
+5 Run 19: run 17's flow with its pending list right
+===================================================
+
+Run 19 is one uninterrupted ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean clone of commit 6c0f44f with an empty build folder, on 8 threads, run
+beside runs 18, 20 and 21. Its flow is run 17's (the root at the centre of
+the sinks' extent, one ECO round); its pending list holds only the own
+clock check. Every stage figure equalled run 17's (ECO start -3.2 ps,
++6.4 ps, 55 slew pins, 4 V1 pairs; end +11.7 ps, +8.1 ps, 0 slew pins, 0
+V1 pairs), and so did the block.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS snaefell_iqc: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+   FAIL clock: insertion delay 355.2 ps over 350 ps (extracted)
+
+Setup +11.7 ps, hold +8.7 ps, clock-pin slew 37.9 ps, port skew 23.7 ps,
+static drop 1.854% (12.98 mV), 60,316 cells, 9,882 um2, utilization
+57.01%, SLVT 12.5%, 68.9 mW; all 14 view checks, the scan shift and the
+reset simulations pass. ``runs/signoff.csv`` and ``runs/final.png`` are
+this run's. The insertion delay stays pending: runs 14 to 17 and 19 tried
+taps of 6 and 8 drivers, the split crowded nodes and two trunk stages (at
+the tree stage); the root 40 um west (runs 18 and 20) closes it but its
+ECO has not yet left the slew clean.
+
+6 Run 21
+========
+
+Run 21 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit 6f26c8e, started at 03:08 UTC. It was in detailed route when this
+record was written, and its result is not recorded here.

@@ -9,58 +9,66 @@ mirror taps from pairs of rotated training symbols. The block is built flat
 in ASAP7 at 1.0625 GHz (941 ps), with eight 256x256 symbol-buffer SRAMs and
 two 64x256 coefficient SRAMs, at `MIRROR_TAPS` = 1.
 
-![Final layout, run 15](runs/final.png)
+![Final layout, run 19](runs/final.png)
 
-*Final layout of run 15 (clean clone, commit fef5b7c): symbol-buffer
+*Final layout of run 19 (clean clone, commit 6c0f44f): symbol-buffer
 stacks in the west, their read-register columns (red) in the channels, the
 tap network in the east, coefficient SRAMs at the north-east and south-east
 corners. Blue cells are flops, green logic.*
 
-**The block is not signed off.** Run 15 is one uninterrupted `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit fef5b7c with an empty
-build folder (`runs/r15-release.rst`). Its `signoff run` ended `SIGNOFF
-FAIL: 26 passed; failed: electrical; open: drc`. Setup, hold, clocks, IR
-drop, routing and LVS pass. Three pins exceed the 320 ps slew limit at SS
-(worst 361.9 ps), four V1.S.2 markers stand at the pin access of the
-ICGx8DC clock gates, and the own clock check reads 362.7 ps of insertion
-delay against 350 ps. Every other own script passes. Each miss stands in
-`signoff/pending` with its figure and cause. Run 16 (commit d511122: the 160 nm clock rule at 80 nm spacing, slew
-buffers halfway to the far load) did worse: 8 router markers beside the wide
-clock nets and insertion 361.5 ps (`runs/r15-release.rst`, Section 4). The
-landed flow goes back to taps of 6 drivers, as in run 14 (commit a3b94bf, 351.6 ps); that
-flow has not been run as a whole.
+**Sign-off passes; one own target is missed.** Run 19 is one uninterrupted
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 6c0f44f
+with an empty build folder (`runs/r17-closure.rst`, Section 5). Its
+`signoff run` ended `SIGNOFF PASS snaefell_iqc: 28 passed`, with an empty
+pending list for sign-off's own items. Every own script passed except the
+clock check: the insertion delay is 355.2 ps against the specification's
+350 ps (skew 57.6 ps meets 80 ps), which stands in `signoff/pending` after
+five attempts with its cause. So the block is signed off by the command, but
+not at every target of the specification. The flow of run 19 closed run 15's
+misses: V1.S.2 at the clock gates' pin access (a pair finder in the ECO
+blocks the router's offending cuts and routes those nets again), signal
+slew (buffers for the load pins within 10% of the limit) and the stale
+wide clock rule.
+
+With the root 40 um west, runs 18 and 20 (commits a194b10 and 6f26c8e)
+read 337 ps of insertion with every own check passing, but their ECO left
+slew pins, and `scan_in[0]` without a port buffer, which sign-off fails
+(`SIGNOFF FAIL: 27 passed; failed: electrical` in run 20); that flow is in
+the history, not in the landed tree. Run 21, a clean run of commit 6f26c8e, was started at 03:08 UTC beside run 19 and was still routing when this was written; its result is not read here.
 
 ## Targets and results
 
-The table holds the specification's targets against what run 15 measured
-(`runs/r15-release.rst`, figures of `signoff run` in `runs/signoff.csv`).
+The table holds the specification's targets against what run 19 measured
+(`runs/r17-closure.rst`, Section 5; figures of `signoff run` in
+`runs/signoff.csv`).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | 1.06 Gtones/s at least | 1.0627 Gtones/s | signoff bench, workload run |
 | latency, last tone in to first tone out | 17 cycles at most | 15 cycles | signoff bench |
 | bench on RTL, synthesized and final netlist | all pass | pass (bench 15 of 15 items, gatesim 24 of 24) | signoff bench, gatesim |
-| coverage, lines and branches | 90% each | 99.76% lines, 98.84% branches | signoff coverage |
+| coverage, lines and branches | 90% each | pass (coverage 3 of 3 items) | signoff coverage |
 | mutants caught | 85% of 30, 70% of 20 | 93.3% of 30, 85% of 20 (survivors 5, 28, 95, 99 and 108, none proved or killed) | signoff mutants |
-| equivalence, final netlist to synthesis and to RTL | proved | pass (equiv 6 of 6, rtl 7 of 7; 5 of 31,002 RTL points by random cycles) | signoff equiv, rtl |
-| placed cells | about 47,000 (estimate) | 60,252 routed, 53,971 synthesized | signoff placement, size |
-| setup slack, SS, 5% OCV, extracted | 0 | +19.4 ps | signoff slack |
-| hold slack, FF | 0 | +8.6 ps | signoff slack |
-| clock insertion delay at SS | 350 ps at most | 362.7 ps (fail) | own clock check |
-| clock skew at SS | 80 ps at most | 67.5 ps | own clock check |
-| clock-pin slew at TT | 60 ps at most | 39.4 ps | signoff clocks |
-| static IR drop | 3% per rail | 1.85% (12.97 mV) | signoff ir |
-| signal slew, capacitance | Liberty and SDC limits | 3 pins over 320 ps at SS, 1 at TT (fail) | signoff electrical |
-| routing, DRC, LVS | clean | routing 0 markers, DRC 4 V1.S.2 in the 139 windows drawn (open), LVS pass | signoff routing, drc, lvs |
-| utilization | 54% at start | 53.56% at the floorplan, 56.96% placed and routed | own check |
+| equivalence, final netlist to synthesis and to RTL | proved | pass (equiv 6 of 6, rtl 7 of 7) | signoff equiv, rtl |
+| placed cells | about 47,000 (estimate) | 60,316 routed, 53,971 synthesized | signoff placement, size |
+| setup slack, SS, 5% OCV, extracted | 0 | +11.7 ps | signoff slack |
+| hold slack, FF | 0 | +8.7 ps | signoff slack |
+| clock insertion delay at SS | 350 ps at most | 355.2 ps (fail) | own clock check |
+| clock skew at SS | 80 ps at most | 57.6 ps | own clock check |
+| clock-pin slew at TT | 60 ps at most | 37.9 ps | signoff clocks |
+| port-register clock skew | 5% of the period | 23.7 ps | signoff clocks |
+| static IR drop | 3% per rail | 1.85% (12.98 mV) | signoff ir |
+| signal slew, capacitance | Liberty and SDC limits | none over (electrical 13 of 13 items) | signoff electrical |
+| routing, DRC, LVS | clean | routing 0 markers, DRC 0 beyond the classes that stock blocks break too, in the windows drawn, LVS pass | signoff routing, drc, lvs |
+| utilization | 54% at start | 53.56% at the floorplan, 57.01% placed and routed | own check |
 | outline | 1.6:1, long side east-west | 321.408 x 200.880 um die, 64,564.4 um2, 1.600:1 | signoff goals |
-| SLVT share | 28% of cells at most | 12.3% | own check |
+| SLVT share | 28% of cells at most | 12.5% | own check |
 | pin sides, macros, layers, scan chains | as planned | pass: 95 pins, 10 macros, signals on M1 to M7, 9,379 flops on 8 chains | own checks |
 | slice registers within 1 um of their sites | every one | pass | own slice check |
 | scan shift through every chain, final netlist | no error | pass, 8 chains of 1,172 and 1,173, 0 of 525 bits wrong | own scan shift simulation |
 | control outputs known after reset, four-state | every edge | pass on the synthesized and final netlists | own reset simulation |
 | hand-off views | each checked | pass, 14 of 14 view checks | `make views` |
-| power at 941 ps, workload | not limited | 68.2 mW | signoff power |
+| power at 941 ps, workload | not limited | 68.9 mW | signoff power |
 
 ## RTL freeze and outline
 
@@ -81,39 +89,51 @@ Release 1.0 is run 15: commit fef5b7c, built by one `make signoff` with
 the timing models agree with flat timing within 2.4 ps at SS and FF
 (doc/integration.rst). `signoff run signoff/snaefell_iqc.toml --release`
 was then run once on that build; its verdict is in `runs/r15-release.rst`.
-The block is released not signed off, with the three misses above open in
-`signoff/pending`. The views are rebuilt from a clean checkout of the
+The block was released not signed off, with run 15's three misses (slew,
+V1.S.2 and insertion delay) open in its `signoff/pending`; runs after the
+release have not been released. The views are rebuilt from a clean checkout of the
 release commit by `make views` (which builds the block first), into
 build/flow/views.
 
 ## Open items
 
-- **Signal slew** (electrical, failed): 3 pins over 320 ps at SS, worst
-  361.9 ps on `wire29876/A`, on nets that the router took longer than
-  global route planned. With the ECO's buffer halfway to the far load (run
-  16) one pin remained, at 320.7 ps.
-- **DRC** (open): 4 V1.S.2 markers, each at the pin access of an
-  `ICGx8DC_ASAP7_75t_SL` gate beside a cell of the next row. The router's
-  technology LEF has no such rule. No fix has been tried (`runs/r14-closure.rst`).
-- **Clock insertion delay** (own check, failed): 354.7 ps in run 12, 351.6 ps
-  in run 14 (commit a3b94bf: taps of 6 drivers, 160 nm rule at 64 nm spacing), 362.7 ps in
-  run 15 and 361.5 ps in run 16 (taps of 8 drivers), against 350 ps. The
-  latest registers are the gated ones of the dense estimator region; the
-  tree runs nine buffer stages from the pin. Three tree versions were also
-  compared at the tree stage (`runs/r14-closure.rst`, Section 2.4), and the
-  estimate there ranked them differently from the extraction. Three
-  attempts have missed; the item stays pending with run 14's 351.6 ps as
-  the best figure.
-- **Wide clock rule**: 160 nm at 64 nm spacing met the LEF's 72 nm rule once
-  (run 14), and at 80 nm spacing eight router markers appeared beside it
-  (run 16). The landed flow keeps 80 nm, which has to be settled in the next
-  run.
+- **Clock insertion delay** (own check, failed): 355.2 ps in run 19 against
+  350 ps, at `u_network.u_output.entry[24].value_q_reg[2]/CLK`; the trunk
+  from the corner pin to the root at the centre of the sinks' extent takes
+  100 ps. Attempts: taps of 6 drivers (run 14, commit a3b94bf, 351.6 ps),
+  taps of 8 (runs 15 and 16, 362.7 and 361.5 ps), crowded tree nodes split
+  (run 17, 355.2 ps, skew 69.3 to 57.6 ps), and the root 40 um west
+  (run 18, commit a194b10: 337.2 ps and skew 67.5 ps, every own check
+  passing, but 14 slew pins left by its ECO; run 20 at commit 6f26c8e, a
+  second ECO round restarted on run 18's database, left 5 slew pins (worst 325.7 ps) and an unbuffered scan_in[0]). The
+  landed flow keeps the root at the centre, so the item stays in
+  `signoff/pending` with run 19's figure. What closes it is known: the
+  root 40 um west, with a slew repair that does not lengthen the nets
+  that the ECO routes again (`runs/r17-closure.rst`).
+- **No buffer after the scan_in ports** (flow defect, found in run 20):
+  each chain's first SI pin hangs on its `scan_in` port net, while each
+  `scan_out` gets a buffer (`flow/scan.tcl`). Sign-off's port_buffers
+  check passes only where hold repair happens to put a buffer there, as it
+  did on every `scan_in` in run 19; in runs 18 and 20 `scan_in[0]` had
+  none. A buffer after each `scan_in` port is the fix; it has not been
+  made or run.
+- The ECO's slew step buffers load pins within 10% of the limit. At 15% a
+  trial on run 16's database stopped in the route with DRT-1231 (no
+  access point for a scan-enable pin beside a new buffer); the router's
+  error is not handled by the flow.
+- V1 corner spacing (V1.S.2) is repaired in the ECO by the project's own
+  pair finder (`flow/cut_spacing.tcl`), which applies the 23 nm rule only;
+  V1.S.3 and V1.S.4 (30 and 27 nm without end-caps) are left to sign-off,
+  whose deck reads the 1,083 V1.S.4 markers in the windows drawn as a class
+  that stock blocks break too.
 - The design is above the specification's estimate of 47,000 placed cells
   even at `MIRROR_TAPS` = 1 (block specification, Section 12): 53,971
-  synthesized and 60,252 routed.
-- Hold buffers: 703 in run 14's final block (commit a3b94bf) against about 4,950 in run 12 (commit 56c7367);
-  232 of them on shift paths between flops of the same leaf or tap were not
-  read one by one (`runs/r14-closure.rst`, Section 2.6).
+  synthesized and 60,316 routed.
+- Hold buffers: 703 in run 14's final block (commit a3b94bf) against about
+  4,950 in run 12 (commit 56c7367); 232 of them on shift paths between
+  flops of the same leaf or tap were not read one by one
+  (`runs/r14-closure.rst`, Section 2.6). Runs 17 to 19 were not broken
+  down again.
 - Five mutants survive the sign-off draw (numbers 5, 28, 95, 99 and 108 at
   iqc_coef.sv:78 and :261, iqc_window.sv:135 and iqc_scheduler.sv:245 and
   :756). None changed any output in any cycle of the 12 bench runs, none is
@@ -122,11 +142,16 @@ build/flow/views.
   the design check (bench/inside) or cannot reach the renamed nets of the
   mutants' netlist (`runs/mutants.rst`). Three different attempts failed;
   they stay listed.
+- Release 1.0's views are run 15's; the block of run 19 has no released
+  views (its views passed all 14 checks in the run, pass, 14 of 14 view checks).
 - The views' SS and FF SPEF are the same nominal extraction, because the
   kit's extraction rules hold one corner; a Liberty arc carries one delay,
   so hold must be read from the FF view and setup from the SS view.
 - The Booth helper functions in the package use output arguments, which
   Icarus rejects, so an Icarus simulation needs a netlist.
+- Listed, not merged: the buffer-type tests are written three times
+  (`flow/scan.tcl`, `scripts/check_scan.tcl`, `scripts/hold_buffers.tcl`),
+  because flow and own checks are kept apart.
 
 ## Documents
 

@@ -16,7 +16,7 @@ SIM_SCRIPTS  := scripts/sim_cells.py signoff/snaefell_iqc.toml $(wildcard models
 cts:    $(FLOW)/4_cts.odb
 grt:    $(FLOW)/5_2_grt.odb
 route:  $(FLOW)/5_route.odb
-eco:    $(FLOW)/5_eco.odb
+eco:    $(FLOW)/5_eco2.odb
 finish: $(FLOW)/6_final.odb
 
 # ----------------------------------------------------------------------------
@@ -37,7 +37,10 @@ $(STAMPS)/5_spef.md5: $(FLOW)/5_route.odb flow/extract.tcl flow/config.tcl FORCE
 $(STAMPS)/5_eco.md5: $(FLOW)/5_route.odb $(FLOW)/5_route.spef flow/eco.tcl flow/cut_spacing.tcl flow/legalize.tcl $(BACKEND) FORCE
 	$(stamp)
 
-$(STAMPS)/6_final.md5: $(FLOW)/5_eco.odb flow/finish.tcl scripts/gds_stream.py scripts/placement_picture.py $(BACKEND) FORCE
+$(STAMPS)/5_eco2.md5: $(FLOW)/5_eco.odb $(FLOW)/5_eco.spef flow/eco.tcl flow/cut_spacing.tcl flow/legalize.tcl $(BACKEND) FORCE
+	$(stamp)
+
+$(STAMPS)/6_final.md5: $(FLOW)/5_eco2.odb flow/finish.tcl scripts/gds_stream.py scripts/placement_picture.py $(BACKEND) FORCE
 	$(stamp)
 
 # The pattern stamps are kept, or make would delete them as intermediate
@@ -65,6 +68,13 @@ $(FLOW)/5_route.spef: $(STAMPS)/5_spef.md5
 
 $(FLOW)/5_eco.odb: $(STAMPS)/5_eco.md5
 	$(call run,5_eco,$(OPENROAD) flow/eco.tcl)
+
+$(FLOW)/5_eco.spef: $(FLOW)/5_eco.odb
+
+# The second round repairs what the first round's route left, from its
+# database and extraction.
+$(FLOW)/5_eco2.odb: $(STAMPS)/5_eco2.md5
+	$(call run,5_eco2,env ECO_IN=5_eco ECO_OUT=5_eco2 $(OPENROAD) flow/eco.tcl)
 
 $(FLOW)/6_final.odb: $(STAMPS)/6_final.md5
 	$(call run,6_final,$(OPENROAD) flow/finish.tcl)

@@ -24,8 +24,16 @@ set eco_slew_limit   320
 # Rounds of the cut-spacing repair after the ECO's route
 set cut_rounds       2
 
+# One round reads the routed database (5_route) and writes 5_eco; a second
+# round (ECO_IN=5_eco ECO_OUT=5_eco2) reads the first round's database and
+# extraction and repairs what its route left: run 18's first round left 14
+# scan-enable pins of clock gates at up to 333.9 ps, on a net of 66 loads
+# (74 fF) that its slew step had not selected.
+set eco_in  [expr {[info exists ::env(ECO_IN)]  ? $::env(ECO_IN)  : "5_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_eco"}]
+
 set ::clock_tree_built 1
-load_stage $build_dir/5_route.odb
+load_stage $build_dir/$eco_in.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -37,9 +45,9 @@ set block [ord::get_db_block]
 # the database that this stage writes back. The first trial (run 11)
 # extracted in this session, and its incremental route then stood at
 # 1,019,812 violations in its first pass.
-set spef $build_dir/5_route.spef
+set spef $build_dir/$eco_in.spef
 if {![file exists $spef]} {
-  utl::error FLW 61 "No $spef: flow/extract.tcl writes it from 5_route.odb"
+  utl::error FLW 61 "No $spef: flow/extract.tcl or the previous ECO round writes it from $eco_in.odb"
 }
 foreach corner $flow_corners {
   read_spef -corner $corner $spef
@@ -57,27 +65,27 @@ proc violation_counts {} {
     slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]
 }
 
-write_timing_reports 5_eco_start
+write_timing_reports ${eco_out}_start
 set start [violation_counts]
 puts "ECO: start $start"
 
 # Diagonal V1 pairs that the router's LEF allows and the deck does not
 # (flow/cut_spacing.tcl); their nets are routed again with the sites blocked.
 set cut_pairs [cuts::conflicts $block]
-cuts::write_report $cut_pairs $report_dir/5_route_cuts.txt
+cuts::write_report $cut_pairs $report_dir/${eco_in}_cuts.txt
 puts "ECO: [llength $cut_pairs] diagonal V1 pairs closer than $cuts::corner_limit_nm nm after detailed route"
 # ECO_APPLY=0 passes the routed database on unchanged, with the figures
 # above, for a run whose incremental route has failed; the stage says so.
 if {[info exists ::env(ECO_APPLY)] && !$::env(ECO_APPLY)} {
   puts "ECO: repairs not applied (ECO_APPLY=0), the routed database is passed on"
-  write_db $build_dir/5_eco.odb
+  write_db $build_dir/$eco_out.odb
   exit
 }
 set clean [expr {[dict get $start setup_ps] >= 0 && [dict get $start hold_ps] >= 0
   && [dict get $start slew] == 0 && [dict get $start cap] == 0 && [llength $cut_pairs] == 0}]
 if {$clean} {
   puts "ECO: nothing to repair, the routed database is passed on"
-  write_db $build_dir/5_eco.odb
+  write_db $build_dir/$eco_out.odb
   exit
 }
 
@@ -95,7 +103,7 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjust
 # be routed, so the database then goes on unchanged and the stage says so.
 if {[catch {global_route -start_incremental} message]} {
   puts "ECO: not applied, the incremental global route failed: $message"
-  write_db $build_dir/5_eco.odb
+  write_db $build_dir/$eco_out.odb
   exit
 }
 
@@ -236,10 +244,10 @@ dict for {name net} $changed {
 puts "ECO: $added cells added, $resized resized, $moved moved, [dict size $changed] nets to route again\
   ([llength $cut_nets] for V1 spacing)"
 
-global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
-detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $report_dir/${eco_out}_congestion.rpt
+detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -verbose 1
 cuts::clear_blockages
-set violations [drc_violations $report_dir/5_eco_drc.rpt]
+set violations [drc_violations $report_dir/${eco_out}_drc.rpt]
 
 # The route may leave new pairs on the nets that it drew: each round blocks
 # their sites and routes those nets again on the guides they have.
@@ -254,16 +262,16 @@ for {set round 1} {$round <= $cut_rounds} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -verbose 1
   cuts::clear_blockages
-  set violations [drc_violations $report_dir/5_eco_drc.rpt]
+  set violations [drc_violations $report_dir/${eco_out}_drc.rpt]
 }
 set cut_pairs [cuts::conflicts $block]
-cuts::write_report $cut_pairs $report_dir/5_eco_cuts.txt
-puts "ECO: [llength $cut_pairs] diagonal V1 pairs left, see $report_dir/5_eco_cuts.txt"
+cuts::write_report $cut_pairs $report_dir/${eco_out}_cuts.txt
+puts "ECO: [llength $cut_pairs] diagonal V1 pairs left, see $report_dir/${eco_out}_cuts.txt"
 
 global_connect
-write_db $build_dir/5_eco.odb
+write_db $build_dir/$eco_out.odb
 puts "ECO: $violations detailed route violations"
 
 # ----------------------------------------------------------------------------
@@ -271,12 +279,12 @@ puts "ECO: $violations detailed route violations"
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco.spef
+write_spef $build_dir/$eco_out.spef
 foreach corner $flow_corners {
-  read_spef -corner $corner $build_dir/5_eco.spef
+  read_spef -corner $corner $build_dir/$eco_out.spef
 }
-write_timing_reports 5_eco
+write_timing_reports $eco_out
 puts "ECO: end [violation_counts]"
 if {$violations} {
-  utl::error FLW 62 "$violations violations left after the ECO route, see $report_dir/5_eco_drc.rpt"
+  utl::error FLW 62 "$violations violations left after the ECO route, see $report_dir/${eco_out}_drc.rpt"
 }

@@ -392,13 +392,13 @@ timed by signoff with extracted parasitics and 5% OCV.
 
 The clock insertion delay stands in ``signoff/pending`` with run 19's
 355.2 ps against 350 ps. The root at the centre of the sinks' extent leaves
-100 ps in the trunk. With the root 40 um west (run 18) the insertion delay
+100 ps in the trunk. With the root 40 um west (run 18, commit a194b10) the insertion delay
 read 337.2 ps, but the ECO left 14 slew pins on a scan-enable net, and a
 second ECO round (run 20, commit 6f26c8e, restarted on run 18's database)
 left 5 slew pins (worst 325.7 ps) and an unbuffered scan_in[0] on nets that it had routed again. A slew repair that holds
 through the ECO's own route is the open step. The flow puts no buffer after a ``scan_in``
 port, which sign-off fails where hold repair does not happen to put one
-there (run 20); that is open too.
+there (run 20, commit 6f26c8e); that is open too.
 
 12 Size
 =======
@@ -433,7 +433,7 @@ single mirror tap corrects an image that is flat over each 64-tone group,
 which the model's calibration test brings from 23.6 dB to better than 50 dB
 of image rejection.
 
-The routed block of run 19 holds 60,316 cells (tie cells, clock tree,
+The routed block of run 19 (commit 6c0f44f) holds 60,316 cells (tie cells, clock tree,
 hold and repair buffers and gate clones included), 28% above the
 specification's estimate of 47,000. Run 12 held 63,350; the chains restitched by clock
 branch took about 4,200 hold buffers out (``runs/r14-closure.rst``).

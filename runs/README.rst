@@ -268,15 +268,15 @@ iterations the run 9 placement routes globally with no overflow
      - root 40 um west with a second ECO round: insertion 337.3 ps passes, but electrical fails on 5 slew pins and on scan_in[0] without a port buffer
    * - 21
      - ``make signoff``, clean clone, commit 6f26c8e
-     - started at 03:08 UTC beside runs 19 and 20, still in detailed
-       route when this table was written
+     - started at 03:08 UTC beside runs 19 and 20, stopped in its first
+       ECO round at the hand-over
      - not read
      - not read
      - not read
      - not read
      - not read
      - not read
-     - an uninterrupted run of run 20's flow; its result is not recorded
+     - an uninterrupted run of run 20's flow; stopped, no result
 
 2 Records
 =========

@@ -307,5 +307,5 @@ ECO has not yet left the slew clean.
 ========
 
 Run 21 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
-commit 6f26c8e, started at 03:08 UTC. It was in detailed route when this
-record was written, and its result is not recorded here.
+commit 6f26c8e, started at 03:08 UTC. It was stopped in its first ECO round
+at the hand-over and has no result.

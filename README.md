@@ -34,11 +34,13 @@ With the root 40 um west, runs 18 and 20 (commits a194b10 and 6f26c8e)
 read 337 ps of insertion with every own check passing, but their ECO left
 slew pins, and `scan_in[0]` without a port buffer, which sign-off fails
 (`SIGNOFF FAIL: 27 passed; failed: electrical` in run 20); that flow is in
-the history, not in the landed tree. Run 21, a clean run of commit 6f26c8e, was started at 03:08 UTC beside run 19 and was still routing when this was written; its result is not read here.
+the history, not in the landed tree. Run 21, a clean run of commit
+6f26c8e, was started at 03:08 UTC beside run 19 and stopped in its first
+ECO round at the hand-over; it has no result.
 
 ## Targets and results
 
-The table holds the specification's targets against what run 19 measured
+The table holds the specification's targets against what run 19 (commit 6c0f44f) measured
 (`runs/r17-closure.rst`, Section 5; figures of `signoff run` in
 `runs/signoff.csv`).
 
@@ -97,12 +99,12 @@ build/flow/views.
 
 ## Open items
 
-- **Clock insertion delay** (own check, failed): 355.2 ps in run 19 against
+- **Clock insertion delay** (own check, failed): 355.2 ps in run 19 (commit 6c0f44f) against
   350 ps, at `u_network.u_output.entry[24].value_q_reg[2]/CLK`; the trunk
   from the corner pin to the root at the centre of the sinks' extent takes
   100 ps. Attempts: taps of 6 drivers (run 14, commit a3b94bf, 351.6 ps),
   taps of 8 (runs 15 and 16, 362.7 and 361.5 ps), crowded tree nodes split
-  (run 17, 355.2 ps, skew 69.3 to 57.6 ps), and the root 40 um west
+  (run 17, commit a240687, 355.2 ps, skew 69.3 to 57.6 ps), and the root 40 um west
   (run 18, commit a194b10: 337.2 ps and skew 67.5 ps, every own check
   passing, but 14 slew pins left by its ECO; run 20 at commit 6f26c8e, a
   second ECO round restarted on run 18's database, left 5 slew pins (worst 325.7 ps) and an unbuffered scan_in[0]). The
@@ -110,7 +112,7 @@ build/flow/views.
   `signoff/pending` with run 19's figure. What closes it is known: the
   root 40 um west, with a slew repair that does not lengthen the nets
   that the ECO routes again (`runs/r17-closure.rst`).
-- **No buffer after the scan_in ports** (flow defect, found in run 20):
+- **No buffer after the scan_in ports** (flow defect, found in run 20, commit 6f26c8e):
   each chain's first SI pin hangs on its `scan_in` port net, while each
   `scan_out` gets a buffer (`flow/scan.tcl`). Sign-off's port_buffers
   check passes only where hold repair happens to put a buffer there, as it

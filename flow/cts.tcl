@@ -173,8 +173,9 @@ legalize {1500 300}
 # 217 um of wire (run 17: 355.2 ps of insertion). On run 17's placement the
 # tree-stage estimate read 355.1, 350.7, 347.6, 346.1 and 350.5 ps with the
 # root 0, 20, 40, 60 and 80 um west, at a skew of 54.4, 54.4, 64.0, 74.8
-# and 85.0 ps; at 40 um west global route read -157.8 ps on the SRAM write
-# data (run 18, runs/r17-closure.rst), so the root stays at the centre.
+# and 85.0 ps. At 40 um west the extraction read 337.2 ps, but the ECO left
+# slew pins that sign-off fails (runs 18 and 20, runs/r17-closure.rst), so
+# the root stays at the centre.
 set sinks [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 lassign [ctree::extent [lmap iterm [concat $sinks $sram_pins] { list $iterm {*}[iterm_center $iterm] }]] \
   x0 y0 x1 y1

@@ -7,10 +7,10 @@
 # wants 27 nm and V1.S.3 30 nm with fewer end-caps), while the technology
 # LEF that the router reads has one cut spacing of 18 nm. Runs 14 to 16 left
 # 3 to 4 V1.S.2 markers, each a router cut on the clock pin of an
-# ICGx8DC_ASAP7_75t_SL 10 nm across and 18 nm above one of the cell's own
-# V1 cuts (20.6 nm apart). These procedures find such pairs on the routed
-# database and keep the router off the offending sites while the nets are
-# routed again.
+# ICGx8DC_ASAP7_75t_SL 18 nm above and 4 to 10 nm across from one of the
+# cell's own V1 cuts (18.4 to 20.6 nm apart). These procedures find such
+# pairs on the routed database and keep the router off the offending sites
+# while the nets are routed again.
 
 namespace eval cuts {
   # Corner-to-corner distance below which a diagonal pair is counted. On

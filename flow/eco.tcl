@@ -20,9 +20,50 @@ set eco_slew_buffer  BUFx12f_ASAP7_75t_R
 # Load pins within this share of their slew limit get a buffer: run 16
 # left one pin at 320.7 ps against 320 after its buffers.
 set eco_slew_margin  0.10
-set eco_slew_limit   320
+# Pins on nets that this stage routes again (nets of cells that repair
+# added or resized) take the wider margin: the route can come out longer
+# than before. Run 18 left 14 pins at 320.8 to 333.9 ps on a scan-enable net
+# of 66 loads, which had stood below 288 ps before the ECO routed it again,
+# and a trial on run 16's database took a net 17% longer (18.8 to 22.0 fF).
+set eco_reroute_margin 0.20
 # Rounds of the cut-spacing repair after the ECO's route
 set cut_rounds       2
+# Routes again after DRT-1231 (a pin without an access point), each with
+# the wires of the named pins' nets destroyed as well
+set access_retries   2
+
+# The slew limit of the standard cells, read from their SS Liberty files:
+# every pin's max_transition must give the same value. The files' own
+# default_max_transition is left aside, since it differs (4000 ps in the
+# SIMPLE files) and every input pin gives its own.
+proc library_slew_limit {} {
+  set limits {}
+  foreach file [liberty_files ss {L R SL}] {
+    set channel [open $file rb]
+    if {[string match *.gz $file]} {
+      zlib push gunzip $channel
+    }
+    set text [read $channel]
+    close $channel
+    if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+      utl::error FLW 64 "$file does not give its times in ps"
+    }
+    set found [regexp -all -inline {\s max_transition\s*:\s*([\d.]+)} $text]
+    if {![llength $found]} {
+      utl::error FLW 63 "No pin max_transition in $file"
+    }
+    foreach {match limit} $found {
+      lappend limits $limit
+    }
+  }
+  set limits [lsort -unique -real $limits]
+  if {[llength $limits] != 1} {
+    utl::error FLW 65 "The standard-cell pins give several slew limits: $limits"
+  }
+  return [lindex $limits 0]
+}
+set eco_slew_limit [library_slew_limit]
+puts "ECO: slew limit $eco_slew_limit ps from the SS libraries"
 
 set ::clock_tree_built 1
 load_stage $build_dir/5_route.odb
@@ -43,6 +84,44 @@ if {![file exists $spef]} {
 }
 foreach corner $flow_corners {
   read_spef -corner $corner $spef
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route with access retries
+# ----------------------------------------------------------------------------
+# The router can stop on DRT-1231 (a pin without an access point), also on
+# nets that the ECO did not touch. The nets of the pins that it names lose
+# their wires as well, and the route runs again, up to access_retries
+# times; any other failure, or a DRT-1231 that names no pin of the block,
+# stops the stage.
+proc eco_route {drc_report} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return $attempt
+    }
+    set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] { set pin }]]
+    if {![string match *1231* $message] || ![llength $pins] || $attempt >= $::access_retries} {
+      error "ECO: detailed route failed: $message"
+    }
+    set nets {}
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO: DRT-1231 names $pin, which is no connected pin of the block"
+      }
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO: DRT-1231 on [join $pins {, }]; [dict size $nets] nets lose their wires, route [expr {$attempt + 2}]"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -121,15 +200,34 @@ set_dont_use $dont_use_cells
 # scan-enable pins at up to 392 ps, where repair had built a tree. The nets'
 # wires are routed again below.
 #
-# The limit is tightened by the margin while the report is read, and set
-# back to the library's value after. A trial at 10% on run 16's routed
+# The limit is tightened by the wider margin while the report is read, and
+# set back to the library's value after. A trial at 10% on run 16's routed
 # database left one net, from a slice register 90 um to its far load, at
 # 322.7 ps, because the ECO routed it again, after a change to one of its
-# cells, 17% longer than before (18.8 to 22.0 fF). At 15% the same trial
-# put 121 buffers (73 at 10%), and its route stopped on DRT-1231 (no access
-# point for the SE pin of a register beside one of the new buffers), so
-# the margin stays at 10%.
-set_max_transition [expr {(1.0 - $eco_slew_margin) * $eco_slew_limit}] [current_design]
+# cells, 17% longer than before (18.8 to 22.0 fF). At 15% for every net the
+# same trial put 121 buffers (73 at 10%), and its route stopped on DRT-1231
+# (no access point for the SE pin of a register beside one of the new
+# buffers), so nets that stay as routed keep 10%, those routed again take
+# eco_reroute_margin, and the buffers keep a free site on either side.
+#
+# Nets that the route below draws again, as far as repair has decided them:
+# every net on a cell that it added or resized.
+set reroute {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] 1
+    }
+  }
+}
+set slew_floor    [expr {(1.0 - $eco_slew_margin) * $eco_slew_limit}]
+set reroute_floor [expr {(1.0 - $eco_reroute_margin) * $eco_slew_limit}]
+set_max_transition $reroute_floor [current_design]
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set slew_report [utl::teeStringEnd]
@@ -137,14 +235,30 @@ set_max_transition $eco_slew_limit [current_design]
 set slew_nets {}
 set escape_brackets {[ \\[ ] \\]}
 foreach line [split $slew_report \n] {
-  if {[regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+  if {[regexp {^\s*(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name limit slew]} {
+    # Brackets in instance names are literal; in a macro's pin name they
+    # index its bus.
     set pin [get_pins -quiet [string map $escape_brackets $pin_name]]
+    set slash [string last / $pin_name]
+    if {[llength $pin] == 0 && $slash > 0} {
+      set pin [get_pins -quiet [string map $escape_brackets [string range $pin_name 0 [expr {$slash - 1}]]][string range $pin_name $slash end]]
+    }
     if {[llength $pin] == 0} {
+      # A port is judged by the constraints' driving cell and load.
+      if {[llength [get_ports -quiet $pin_name]]} {
+        continue
+      }
       utl::error FLW 62 "ECO: slew report names $pin_name, which is no pin"
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] && [get_property $pin direction] eq "input"} {
-      dict lappend slew_nets [get_full_name $net] $pin
+    if {![llength $net] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net_name [get_full_name $net]
+    # A pin whose own limit lies below the tightened one violates that.
+    if {$slew >= $slew_floor || $limit < $reroute_floor - 0.5
+        || ([dict exists $reroute $net_name] && $slew >= $reroute_floor)} {
+      dict lappend slew_nets $net_name $pin
     }
   }
 }
@@ -174,7 +288,25 @@ dict for {net_name pins} $slew_nets {
     -buffer_name eco_slew_$slew_buffers -net_name eco_slew_${slew_buffers}_net
 }
 puts "ECO: $slew_buffers buffers for $slew_loads load pins within\
-  [expr {round(100 * $eco_slew_margin)}]% of the slew limit or over it after repair"
+  [expr {round(100 * $eco_slew_margin)}]% of the slew limit or over it after repair, or within\
+  [expr {round(100 * $eco_reroute_margin)}]% on [dict size $reroute] nets to be routed again"
+
+# A new buffer beside a register left that register's SE pin without an
+# access point (DRT-1231) in a trial with 121 buffers: each slew buffer
+# keeps one free site on either side.
+# insert_buffer appends a number to the name that it is given.
+set slew_insts {}
+foreach inst [$block getInsts] {
+  if {[string match eco_slew_* [$inst getName]]} {
+    lappend slew_insts [$inst getName]
+  }
+}
+if {[llength $slew_insts] != $slew_buffers} {
+  utl::error FLW 66 "ECO: [llength $slew_insts] slew buffers found for $slew_buffers inserted"
+}
+if {[llength $slew_insts]} {
+  set_placement_padding -instances [get_cells $slew_insts] -left 1 -right 1
+}
 
 # Cells that the repair left alone are locked, so that legalization moves
 # only new and resized ones.
@@ -237,16 +369,17 @@ puts "ECO: $added cells added, $resized resized, $moved moved, [dict size $chang
   ([llength $cut_nets] for V1 spacing)"
 
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
-detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+set retries [eco_route $report_dir/5_eco_drc.rpt]
 cuts::clear_blockages
 set violations [drc_violations $report_dir/5_eco_drc.rpt]
 
 # The route may leave new pairs on the nets that it drew: each round blocks
-# their sites and routes those nets again on the guides they have.
-for {set round 1} {$round <= $cut_rounds} {incr round} {
+# their sites and routes those nets again on the guides they have. The count
+# after the last route is the stage's figure.
+for {set round 1} {1} {incr round} {
   set cut_pairs [cuts::conflicts $block]
-  puts "ECO: [llength $cut_pairs] diagonal V1 pairs after route [expr {$round}]"
-  if {![llength $cut_pairs] || $violations} {
+  puts "ECO: [llength $cut_pairs] diagonal V1 pairs after route $round"
+  if {![llength $cut_pairs] || $violations || $round > $cut_rounds} {
     break
   }
   foreach net [cuts::block_sites $block $cut_pairs] {
@@ -254,11 +387,11 @@ for {set round 1} {$round <= $cut_rounds} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+  incr retries [eco_route $report_dir/5_eco_drc.rpt]
   cuts::clear_blockages
   set violations [drc_violations $report_dir/5_eco_drc.rpt]
 }
-set cut_pairs [cuts::conflicts $block]
+puts "ECO: $retries routes again after DRT-1231"
 cuts::write_report $cut_pairs $report_dir/5_eco_cuts.txt
 puts "ECO: [llength $cut_pairs] diagonal V1 pairs left, see $report_dir/5_eco_cuts.txt"
 

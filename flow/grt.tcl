@@ -14,10 +14,14 @@ source flow/repair.tcl
 set cts_upper_layers    M6-M7
 # Run 11 lost 35 ps of setup, 11 ps of hold and 318 pins of slew between
 # this stage's estimate and sign-off's extraction, so the repair here keeps
-# margins of about that size.
+# margins of about that size. At a 15% slew margin the routed database
+# still read 55 slew pins in run 17 and 81 in run 18, and in run 18 one
+# scan-enable net of 66 loads, which repair here had left, read up to
+# 334 ps once the ECO had routed it again: 23% over the 272 ps that a 15%
+# margin allows. The margin is 25%.
 set grt_setup_margin    25
 set grt_hold_margin     15
-set grt_slew_margin     15
+set grt_slew_margin     25
 
 set ::clock_tree_built 1
 load_stage $build_dir/4_cts.odb

@@ -122,7 +122,7 @@ proc stitch_scan_chains {report_file} {
     set last  [expr {($chain + 1) * $total / $::scan_chains - 1}]
     set order [serpentine [lrange $by_x $first $last] [expr {round($::scan_row_band * $dbu)}]]
 
-    set previous [port_net $::scan_in_port\[$chain\]]
+    set previous [connect_scan_in $chain]
     foreach flop $order {
       set si [$flop findITerm SI]
       if {[$si getNet] ne "NULL"} {
@@ -143,6 +143,27 @@ proc stitch_scan_chains {report_file} {
   }
   close $channel
   puts "Stitched $total flops into $::scan_chains chains"
+}
+
+# Each scan input drives one buffer beside its pin, and the buffer the first
+# flop of the chain, so that the port meets the port-buffer check by
+# construction. Run 20 left scan_in[0] driving its first flop's SI across the
+# die: the buffer that buffer_ports had put there was dropped with the old
+# chain when the chains were stitched again by clock branch.
+proc connect_scan_in {chain} {
+  set block [ord::get_db_block]
+  set name  $::scan_in_port\[$chain\]
+  set port_net [port_net $name]
+  set bterm [$block findBTerm $name]
+  set net [odb::dbNet_create $block ${::scan_in_port}_${chain}_buffered]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_buffer] scan_in_buffer_$chain]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [$pin xMin] [$core yMin]
+  $buffer setPlacementStatus PLACED
+  return $net
 }
 
 # The RTL ties the scan outputs low, often on a net shared with other
@@ -296,7 +317,11 @@ proc restitch_by_clock {report_file} {
   set stitched 0
   set tap_runs 0
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
-    set in_net [port_net $::scan_in_port\[$chain\]]
+    set in_buffer [$block findInst scan_in_buffer_$chain]
+    if {$in_buffer eq "NULL"} {
+      utl::error FLW 83 "No scan_in_buffer_$chain"
+    }
+    set in_net [[$in_buffer findITerm Y] getNet]
     set order {}
     set net $in_net
     while {[set flop [scan_successor $net]] ne ""} {

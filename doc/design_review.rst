@@ -97,12 +97,13 @@ The first review found the thirteen faults below.
        354 ps against 350 ps.
      - SLVT trunk buffers, the upper tree on M6 and M7, and the root in the
        centre band.
-     - Insertion and skew script on the routed, extracted database: run 19
-       (commit 6c0f44f) reads 355.2 ps and 57.6 ps (insertion missed, skew
-       met) with the root at the centre of the sinks' extent; run 18
-       (commit a194b10), with the root 40 um west in the centre band as
-       this fix puts it, read 337.2 ps and 67.5 ps, but its ECO left slew
-       pins (``runs/r17-closure.rst``).
+     - Insertion and skew script on the routed, extracted database: run 22
+       (commit 2279ad3), with the root 40 um west in the centre band as
+       this fix puts it, reads 331.9 ps and 61.1 ps at SS (both met), at
+       ``u_network.u_output.entry[24].value_q_reg[23]/CLK``
+       (``runs/r22-release.rst``); run 19 (commit 6c0f44f), with the root
+       at the centre of the sinks' extent, read 355.2 ps and 57.6 ps
+       (``runs/r17-closure.rst``).
    * - DR-10
      - medium
      - The hold exception on wd_in also covered the coefficient macros,

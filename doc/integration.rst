@@ -18,8 +18,8 @@ The ports and their protocol are specified in the Snaefell-IQC interface
 document. The block specification gives the budgets, the floorplan and the
 power grid from which the figures below are derived.
 
-Figures of the routed block come from the release run, run 15 at commit
-fef5b7c (``runs/r15-release.rst``). Every other figure is fixed by the frozen
+Figures of the routed block come from the run of release 1.1, run 22 at
+commit 2279ad3 (``runs/r22-release.rst``). Every other figure is fixed by the frozen
 outline and the flow settings.
 
 1 Outline and orientation
@@ -108,7 +108,8 @@ pins lie east of the macro field, clear of the symbol-buffer SRAMs.
 ``clk`` enters on the west edge, 6.156 um above the southwest corner, where
 the baseband clock spine ends beside the FFT. A ``BUFx24`` beside the
 pin drives the trunk north through the first channel and east along the band
-to the root at the centre of the sinks' extent, from where the block's own
+to the root, 40 um west of the centre of the sinks' extent (at about 121,
+100 um), from where the block's own
 quadrant tree reaches every register and SRAM clock pin. The pin sees one
 trunk buffer and its wire (Liberty pin capacitance of the clock).
 
@@ -117,12 +118,14 @@ clock-to-output arc counts from the ``clk`` pin, and the pin carries the
 earliest and latest arrival at a register as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. The specification limits insertion delay to 350 ps
 and skew to 80 ps. In the table below the earliest and latest arrivals are
-the views' ``min_clock_tree_path`` and ``max_clock_tree_path``, the mean is
-sign-off's mean clock arrival, and the skew at SS is the project's clock
-check on the routed, extracted block (sign-off's own skew figure over all
-corners is 60.2 ps). The own check reads 362.7 ps as the latest arrival at
-SS with the 5% late derate, above the specification's 350 ps, and this
-stands open.
+the views' ``min_clock_tree_path`` and ``max_clock_tree_path``, which count
+from the pin without the SDC's driving cell and without derate; the mean
+is sign-off's mean clock arrival at the port registers, which counts the
+driving cell. The project's clock check on the routed, extracted block
+reads 331.9 ps as the latest arrival at SS from the port, driving cell and
+5% late derate included, at ``u_network.u_output.entry[24].value_q_reg[23]``,
+and 270.8 ps as the earliest: 331.9 ps of insertion and 61.1 ps of skew,
+both within the specification's limits.
 
 .. list-table::
    :header-rows: 1
@@ -133,19 +136,19 @@ stands open.
      - latest (ps)
      - skew (ps)
    * - SS (0.63 V, 100 C)
-     - 258.1
-     - 310.1
-     - 358.9
-     - 67.5
+     - 235.3
+     - 280.2
+     - 299.5
+     - 61.1 (own check)
    * - TT
-     - 213.6
-     - 255.1
-     - 300.2
+     - 192.9
+     - 228.2
+     - 248.1
      - not measured
    * - FF
-     - 191.0
-     - 227.6
-     - 270.0
+     - 171.1
+     - 202.1
+     - 222.7
      - not measured
 
 The views assume the driving cell of the block's SDC on ``clk``
@@ -188,8 +191,9 @@ In the SoC, with the Liberty views, the clock at the block's registers is
 the clock at the ``clk`` pin plus the mean insertion delay of Section 3, so
 an input arriving 380 ps after that point meets the block's budget. The setup
 uncertainty is 28 ps and the hold uncertainty 8 ps. Delays carry 5% OCV,
-and the SRAM delays 10%. The worst port slacks of the release run are
-given below, from flat timing with extracted parasitics.
+and the SRAM delays 10%. The worst port slacks of run 22 are given
+below, from flat timing of the view netlist with its SPEF
+(``build/flow/reports/views_correlation_<corner>.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -198,11 +202,11 @@ given below, from flat timing with extracted parasitics.
      - worst input (ps)
      - worst output (ps)
    * - setup at SS
-     - +36.0 (``rst_n``)
-     - +19.4 (``s_axis_tready``)
+     - +42.9 (``rst_n``)
+     - +48.2 (``s_axis_tready``)
    * - hold at FF
-     - +8.6 (``scan_in[7]``)
-     - +46.4 (``m_axis_tdata[25]``)
+     - +10.0 (``scan_in[6]``)
+     - +53.1 (``m_axis_tdata[25]``)
 
 The functional SDC holds ``scan_en`` low and carries one exception: the
 hold check into the SRAM ``wd_in`` pins is cut, because the write data of
@@ -244,11 +248,11 @@ at 10.8 um), M5, M6 and M7 stitch down to the M1 and M2 rails (0.12 um at
    * - supply at SS, TT, FF
      - 0.63 V, 0.70 V, 0.77 V (Liberty nominal voltage)
    * - power at 941 ps on the workload
-     - 68.2 mW (TT, signoff power)
+     - 68.9 mW (TT, signoff power)
    * - current per rail
-     - about 97 mA on each of VDD and VSS at 0.70 V
+     - about 98 mA on each of VDD and VSS at 0.70 V (power over supply)
    * - static drop inside the block, VDD and VSS
-     - 1.85% (12.97 mV), the worse rail (limit 3% per rail)
+     - 1.63% (11.4 mV) on VDD, 1.85% (13.0 mV) on VSS (limit 3% per rail)
    * - leakage in the Liberty views
      - from each corner's power analysis (``cell_leakage_power``)
 
@@ -257,7 +261,8 @@ at 10.8 um), M5, M6 and M7 stitch down to the M1 and M2 rails (0.12 um at
 
 The block has 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
 stitched by location after placement and again, over the same flops, leaf
-by leaf of the clock tree once the tree is built. Every flip-flop is a scan flop with
+by leaf of the clock tree once the tree is built. Each ``scan_in`` drives
+one buffer beside its pin, and each ``scan_out`` is driven by one. Every flip-flop is a scan flop with
 an inverting output, so a chain with an odd number of flops delivers the
 complement of what was shifted in. Shift runs at 100 MHz.
 
@@ -391,9 +396,10 @@ or FAIL, and the target fails if any check fails or gives no verdict.
 10 Not checked
 ==============
 
-The checks were run on a placed database with a clock tree and estimated
-parasitics. The run on the routed release database has not been made. The
-following is not checked by ``make views``:
+In run 22 the checks ran on the routed, extracted final database of the
+run, and all 14 passed; the models agree with flat timing within 1.7 ps at
+SS and 2.4 ps at FF on the worst five inputs and outputs. The following is
+not checked by ``make views``:
 
 - hold with the SS model and setup with the FF model, which a one-table
   Liberty cannot give together with the other side,

@@ -166,17 +166,19 @@ about 465 um of wire from the pin, so the upper tree uses SLVT buffers on M6
 and M7.
 
 The trunk runs from the pin north through the first channel and east along
-the band to the root, a ``BUFx24`` at the centre of the extent of the tree's
-sinks (about 161, 100 um). A ``BUFx24`` beside the pin drives the whole
+the band to the root, a ``BUFx24`` 40 um west of the centre of the extent
+of the tree's sinks (the centre is at about 161, 100 um). A ``BUFx24`` beside the pin drives the whole
 217 um to the root, where run 12 spent 100 ps in three ``BUFx16f`` stages at
 the minimum width; two stages read 3.8 ps later at the tree stage than one.
 With the pin at the corner, every path of a balanced tree then runs the
-trunk and about half the extent. The fix of DR-9 (design review) put the
-root in the centre band near x = 120 um. There, 40 um west of the centre
-(runs 18 and 20, commits a194b10 and 6f26c8e), the insertion delay fell to
-337 ps, but global route read -157.8 ps on the SRAM write data and the ECO
-left slew pins on the nets that it routed again, so the landed flow keeps
-the root at the centre (``runs/r17-closure.rst``).
+trunk and about half the extent. The fix of DR-9 (design review) puts the
+root in the centre band near x = 120 um, 40 um west of the centre of the
+sinks' extent (about 121, 100 um). At the centre the trunk took 100 ps and
+the insertion delay read 355.2 ps (run 19, commit 6c0f44f); 40 um west it
+reads 331.9 ps (run 22, commit 2279ad3, ``runs/r22-release.rst``). The
+first runs with the root there (runs 18 and 20) left slew pins after the
+ECO and an unbuffered ``scan_in[0]``; the flow of run 22 mends both where
+they start (``runs/r17-closure.rst``, ``runs/r22-release.rst``).
 
 Below the root the project's own quadrant tree (``flow/clock_tree.tcl``)
 replaces the tool's tree builder, which missed both targets in the trials of
@@ -220,7 +222,10 @@ the south edge east of the macro field. Once the tree is built, each chain
 is stitched again over the same flops, leaf by leaf and tap by tap, so that
 a shift path crosses clock branches only between taps. Stitched by location
 alone, 2,269 of the tree stage's 2,476 hold buffers sat on shift paths
-(``runs/r13-tree.rst``). Chains invert, because ``SDFH`` has only QN. Scan
+(``runs/r13-tree.rst``). Each ``scan_in`` drives one ``BUFx2`` beside its
+pin, made when the chains are first stitched and kept when they are
+stitched again, and each ``scan_out`` is driven through one, so that every
+scan port meets sign-off's port-buffer check by construction. Chains invert, because ``SDFH`` has only QN. Scan
 shift runs at 100 MHz.
 
 The block is one level, so flat timing across a hierarchy does not apply:
@@ -352,9 +357,10 @@ on one chain alone.
 10 Results
 ==========
 
-The figures below come from run 19 (``runs/r17-closure.rst``, Section 5),
-one uninterrupted ``make signoff`` from a clean clone of commit 6c0f44f,
-timed by signoff with extracted parasitics and 5% OCV.
+The figures below come from run 22 (``runs/r22-release.rst``), one
+uninterrupted ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit 2279ad3, timed by signoff with extracted parasitics and 5% OCV. It
+is the closing run of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -364,24 +370,23 @@ timed by signoff with extracted parasitics and 5% OCV.
    * - die and core
      - 321.408 x 200.880 um die, 317.088 x 196.560 um core, 1.600:1
    * - utilization, (cells + macros) / core
-     - 53.56% at the start, 57.01% routed
+     - 53.56% at the start, 57.04% routed
    * - cells, cell area
-     - 60,316 cells, 9,882 um2 (53,971 synthesized)
+     - 60,603 cells, 9,901.8 um2 (53,971 synthesized)
    * - setup slack at SS, hold slack at FF
-     - +11.7 ps, +8.7 ps
+     - +21.8 ps, +8.5 ps
    * - clock insertion delay and skew at SS
-     - 355.2 ps and 57.6 ps (own check); 337.2 ps and 67.5 ps with the
-       root 40 um west (run 18, commit a194b10)
+     - 331.9 ps and 61.1 ps (own check, extracted, 5% late derate)
    * - clock-pin slew at TT, port-register skew
-     - 37.9 ps, 23.7 ps
+     - 36.5 ps, 26.3 ps
    * - signal slew over the limit
-     - none over (electrical 13 of 13 items)
+     - none over (electrical 13 of 13 items; worst 293.2 ps at SS)
    * - router markers, DRC, LVS
      - routing 0 markers, DRC 0 beyond the classes that stock blocks break too, in the windows drawn, LVS pass
    * - static IR drop, power
-     - 1.85% (12.98 mV), 68.9 mW on the workload
+     - 1.85% (13.0 mV) on VSS, 1.63% on VDD; 68.9 mW on the workload
    * - SLVT share
-     - 12.5% of cells
+     - 12.3% of cells
    * - throughput, latency
      - 1.0627 Gtones/s, 15 cycles
    * - mutants
@@ -390,15 +395,13 @@ timed by signoff with extracted parasitics and 5% OCV.
 11 Open items
 =============
 
-The clock insertion delay stands in ``signoff/pending`` with run 19's
-355.2 ps against 350 ps. The root at the centre of the sinks' extent leaves
-100 ps in the trunk. With the root 40 um west (run 18, commit a194b10) the insertion delay
-read 337.2 ps, but the ECO left 14 slew pins on a scan-enable net, and a
-second ECO round (run 20, commit 6f26c8e, restarted on run 18's database)
-left 5 slew pins (worst 325.7 ps) and an unbuffered scan_in[0] on nets that it had routed again. A slew repair that holds
-through the ECO's own route is the open step. The flow puts no buffer after a ``scan_in``
-port, which sign-off fails where hold repair does not happen to put one
-there (run 20, commit 6f26c8e); that is open too.
+No target of the specification is open in run 22: sign-off passes with an
+empty pending list, and every own check passes. What stays open is listed
+in the README (Open items): the size above the specification's estimate of
+47,000 placed cells, five surviving mutants that are neither killed nor
+proved, hold buffers on shift paths inside one clock tap that the flow's
+hold margins put in (``runs/r22-release.rst``, Section 3), and the checks
+that the flow's own V1 finder leaves to sign-off.
 
 12 Size
 =======
@@ -433,7 +436,7 @@ single mirror tap corrects an image that is flat over each 64-tone group,
 which the model's calibration test brings from 23.6 dB to better than 50 dB
 of image rejection.
 
-The routed block of run 19 (commit 6c0f44f) holds 60,316 cells (tie cells, clock tree,
-hold and repair buffers and gate clones included), 28% above the
+The routed block of run 22 (commit 2279ad3) holds 60,603 cells (tie cells, clock tree,
+hold and repair buffers and gate clones included), 29% above the
 specification's estimate of 47,000. Run 12 held 63,350; the chains restitched by clock
 branch took about 4,200 hold buffers out (``runs/r14-closure.rst``).

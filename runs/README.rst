@@ -16,8 +16,9 @@ OpenROAD's placement estimate. Run 10 has the clock tree and reads slack
 from the global routes, and runs 11, 12, 14 and 15 are routed and timed by
 sign-off (WNS and hold are sign-off's). Runs 1 to 6, 9, 10 and 13 were made
 in the working tree during development and are identified by their time or
-flow commit. Runs 7, 11, 12, 14, 15 and 16 were made from clean clones of
-the named commits. Overflow figures for runs 7 and 9 come from
+flow commit. Runs 7, 11, 12, 14 to 19, 21 and 22 were made from clean
+clones of the named commits; run 20 was restarted in a copy of run 18's
+build folder. Overflow figures for runs 7 and 9 come from
 estimates with ten and three iterations, which had not converged. With 20
 iterations the run 9 placement routes globally with no overflow
 (``r10-clock-tree.rst``).
@@ -277,6 +278,19 @@ iterations the run 9 placement routes globally with no overflow
      - not read
      - not read
      - an uninterrupted run of run 20's flow; stopped, no result
+   * - 22
+     - ``make signoff``, clean clone, commit 2279ad3 (``r22-release.rst``)
+     - routed, ECO, own checks, views, whole sign-off run
+     - +21.8
+     - 0.0
+     - +8.5 (FF)
+     - 0
+     - 60,603
+     - 9,902
+     - root 40 um west with the scan_in buffers, a 25% slew margin at
+       global route and the ECO's wider margin on nets it routes again:
+       SIGNOFF PASS (27 passed); every own check passes, insertion 331.9 ps and skew
+       61.1 ps; the closing run of release 1.1
 
 2 Records
 =========
@@ -285,11 +299,13 @@ The records of the runs that decided something are in this folder:
 ``r03-rotation.rst``, ``r06-buffering.rst``, ``r07-placed.rst``,
 ``r08-clock-tree.rst``, ``r10-clock-tree.rst``, ``r11-routed.rst``,
 ``r12-routed.rst``, ``r13-tree.rst``, ``r14-closure.rst`` (each class of run
-12's misses), ``r15-release.rst`` and ``r17-closure.rst`` (runs 17 to 21:
-V1 spacing, ECO slew, the tree's crowded nodes and the root's position).
+12's misses), ``r15-release.rst``, ``r17-closure.rst`` (runs 17 to 21:
+V1 spacing, ECO slew, the tree's crowded nodes and the root's position)
+and ``r22-release.rst`` (the closing run of release 1.1, its hold buffers
+and its release verdict).
 ``checks-bad-input.rst`` shows the own checks failing on planted faults.
 ``mutants.rst`` holds the surviving mutants of the sign-off draw and their
 equivalence proofs.
 The placed layout of run 7 is ``placed.png``, and the final layout of
-run 19 is ``final.png``. ``signoff.csv`` holds the figures of the whole
-sign-off run of run 19, written by ``signoff run --record``.
+run 22 is ``final.png``. ``signoff.csv`` holds the figures of the whole
+sign-off run of run 22, written by ``signoff run --record``.

@@ -159,3 +159,22 @@ The ECO stage of this flow, run on that routed database in a scratch
 folder, then read ``0 diagonal V1 pairs after route 1`` with 0 router
 violations. At 27 or 30 nm (V1.S.4, V1.S.3) the finder reported 2,053
 pairs at 25.5 nm that the deck passed, so only the 23 nm rule is applied.
+
+ECO route retry after DRT-1231
+==============================
+
+``tests/cases/eco_route_retry.tcl`` runs the ECO's ``eco_route`` (read from
+``flow/eco.tcl``) on the placed database with a stand-in router that prints
+the router's DRT-1231 message for one SE pin and fails. With the flow's
+setting it passed; with no retries allowed (``access_retries`` 0, in a copy
+under /tmp) it failed:
+
+.. code-block:: text
+
+   PASS eco_route_retry: one DRT-1231 routed again once, a lasting one stopped after 2 retries
+   FAIL eco_route_retry: one failure stopped the route: ECO: detailed route failed: DRT-1231
+
+The stand-in prints the message in the form of the router's source
+(``Pin {} does not have access point``) with the database's escaped pin
+name; the real router has not stopped on DRT-1231 in run 22, so the form
+of its message on this machine has not been seen.

@@ -9,40 +9,32 @@ mirror taps from pairs of rotated training symbols. The block is built flat
 in ASAP7 at 1.0625 GHz (941 ps), with eight 256x256 symbol-buffer SRAMs and
 two 64x256 coefficient SRAMs, at `MIRROR_TAPS` = 1.
 
-![Final layout, run 19](runs/final.png)
+![Final layout, run 22](runs/final.png)
 
-*Final layout of run 19 (clean clone, commit 6c0f44f): symbol-buffer
+*Final layout of run 22 (clean clone, commit 2279ad3): symbol-buffer
 stacks in the west, their read-register columns (red) in the channels, the
 tap network in the east, coefficient SRAMs at the north-east and south-east
 corners. Blue cells are flops, green logic.*
 
-**Sign-off passes; one own target is missed.** Run 19 is one uninterrupted
-`make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 6c0f44f
-with an empty build folder (`runs/r17-closure.rst`, Section 5). Its
-`signoff run` ended `SIGNOFF PASS snaefell_iqc: 28 passed`, with an empty
-pending list for sign-off's own items. Every own script passed except the
-clock check: the insertion delay is 355.2 ps against the specification's
-350 ps (skew 57.6 ps meets 80 ps), which stands in `signoff/pending` after
-five attempts with its cause. So the block is signed off by the command, but
-not at every target of the specification. The flow of run 19 closed run 15's
-misses: V1.S.2 at the clock gates' pin access (a pair finder in the ECO
-blocks the router's offending cuts and routes those nets again), signal
-slew (buffers for the load pins within 10% of the limit) and the stale
-wide clock rule.
-
-With the root 40 um west, runs 18 and 20 (commits a194b10 and 6f26c8e)
-read 337 ps of insertion with every own check passing, but their ECO left
-slew pins, and `scan_in[0]` without a port buffer, which sign-off fails
-(`SIGNOFF FAIL: 27 passed; failed: electrical` in run 20); that flow is in
-the history, not in the landed tree. Run 21, a clean run of commit
-6f26c8e, was started at 03:08 UTC beside run 19 and stopped in its first
-ECO round at the hand-over; it has no result.
+**Signed off at every target of the specification.** Run 22 is one
+uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+commit 2279ad3 with an empty build folder (`runs/r22-release.rst`). Its
+`signoff run` ended `SIGNOFF PASS snaefell_iqc: 27 passed`, with no
+pending row of sign-off's items (at that commit the list still held the own
+clock check's row, which the release commit removes), and every own script
+passed, the clock check included:
+insertion delay 331.9 ps against the specification's 350 ps and skew
+61.1 ps against 80 ps at SS, extracted, with the late derate. The clock
+root stands 40 um west of the centre of the sinks' extent (355.2 ps at the
+centre in run 19); each `scan_in` drives its own buffer beside its pin; and
+the ECO left no slew pin in one round. `lock` reads not applicable in the
+clean clone, which has no locked limits beside it; `signoff lock` passes
+in the project's checkout. Run 22 is the run of release 1.1.
 
 ## Targets and results
 
-The table holds the specification's targets against what run 19 (commit 6c0f44f) measured
-(`runs/r17-closure.rst`, Section 5; figures of `signoff run` in
-`runs/signoff.csv`).
+The table holds the specification's targets against what run 22 (commit 2279ad3) measured
+(`runs/r22-release.rst`; figures of `signoff run` in `runs/signoff.csv`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -52,25 +44,25 @@ The table holds the specification's targets against what run 19 (commit 6c0f44f)
 | coverage, lines and branches | 90% each | pass (coverage 3 of 3 items) | signoff coverage |
 | mutants caught | 85% of 30, 70% of 20 | 93.3% of 30, 85% of 20 (survivors 5, 28, 95, 99 and 108, none proved or killed) | signoff mutants |
 | equivalence, final netlist to synthesis and to RTL | proved | pass (equiv 6 of 6, rtl 7 of 7) | signoff equiv, rtl |
-| placed cells | about 47,000 (estimate) | 60,316 routed, 53,971 synthesized | signoff placement, size |
-| setup slack, SS, 5% OCV, extracted | 0 | +11.7 ps | signoff slack |
-| hold slack, FF | 0 | +8.7 ps | signoff slack |
-| clock insertion delay at SS | 350 ps at most | 355.2 ps (fail) | own clock check |
-| clock skew at SS | 80 ps at most | 57.6 ps | own clock check |
-| clock-pin slew at TT | 60 ps at most | 37.9 ps | signoff clocks |
-| port-register clock skew | 5% of the period | 23.7 ps | signoff clocks |
-| static IR drop | 3% per rail | 1.85% (12.98 mV) | signoff ir |
-| signal slew, capacitance | Liberty and SDC limits | none over (electrical 13 of 13 items) | signoff electrical |
+| placed cells | about 47,000 (estimate) | 60,603 routed, 53,971 synthesized | signoff placement, size |
+| setup slack, SS, 5% OCV, extracted | 0 | +21.8 ps | signoff slack |
+| hold slack, FF | 0 | +8.5 ps | signoff slack |
+| clock insertion delay at SS | 350 ps at most | 331.9 ps | own clock check |
+| clock skew at SS | 80 ps at most | 61.1 ps | own clock check |
+| clock-pin slew at TT | 60 ps at most | 36.5 ps | signoff clocks |
+| port-register clock skew | 5% of the period | 26.3 ps | signoff clocks |
+| static IR drop | 3% per rail | 1.85% (13.0 mV) on VSS, 1.63% on VDD | signoff ir |
+| signal slew, capacitance | Liberty and SDC limits | none over, worst 293.2 ps (electrical 13 of 13 items) | signoff electrical |
 | routing, DRC, LVS | clean | routing 0 markers, DRC 0 beyond the classes that stock blocks break too, in the windows drawn, LVS pass | signoff routing, drc, lvs |
-| utilization | 54% at start | 53.56% at the floorplan, 57.01% placed and routed | own check |
+| utilization | 54% at start | 53.56% at the floorplan, 57.04% placed and routed | own check |
 | outline | 1.6:1, long side east-west | 321.408 x 200.880 um die, 64,564.4 um2, 1.600:1 | signoff goals |
-| SLVT share | 28% of cells at most | 12.5% | own check |
+| SLVT share | 28% of cells at most | 12.3% | own check |
 | pin sides, macros, layers, scan chains | as planned | pass: 95 pins, 10 macros, signals on M1 to M7, 9,379 flops on 8 chains | own checks |
 | slice registers within 1 um of their sites | every one | pass | own slice check |
 | scan shift through every chain, final netlist | no error | pass, 8 chains of 1,172 and 1,173, 0 of 525 bits wrong | own scan shift simulation |
 | control outputs known after reset, four-state | every edge | pass on the synthesized and final netlists | own reset simulation |
 | hand-off views | each checked | pass, 14 of 14 view checks | `make views` |
-| power at 941 ps, workload | not limited | 68.9 mW | signoff power |
+| power at 941 ps, workload | not limited | 68.9 mW (TT) | signoff power |
 
 ## RTL freeze and outline
 
@@ -84,6 +76,23 @@ cells + macros) / core: 7,871.3 um2 of cells (flops at their scan twin) and
 of 321.408 x 200.880 um, die_area_um2 = 64,564.4 (doc/plan.rst, Section
 7.1). The locked limits hold it as a goal, which passes.
 
+## Release 1.1
+
+Release 1.1 is run 22: commit 2279ad3, built by one uninterrupted
+`make signoff SIGNOFF_FLAGS=--record` with `make views` in it from a clean
+clone with an empty build folder, which ended SIGNOFF PASS (27 passed)
+with every own script and all 14 view checks passing
+(`runs/r22-release.rst`). The release commit that carries these documents
+adds to 2279ad3 only documents, `runs/`, the empty `signoff/pending` (the
+clock check's row left it once the check passed) and the CI script's
+default for `FLOW_HOME`; no input of the flow, the RTL or the
+constraints differs, which `git diff 2279ad3 -- rtl constraints flow
+scripts signoff/snaefell_iqc.toml Makefile` shows. `signoff run
+signoff/snaefell_iqc.toml --release` was then run once on run 22's build:
+`SIGNOFF PASS snaefell_iqc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults` (`runs/r22-release.rst`, Section 4). The views are rebuilt from a clean checkout by `make
+views` (which builds the block first), into build/flow/views; their figures
+are in doc/integration.rst.
+
 ## Release 1.0
 
 Release 1.0 is run 15: commit fef5b7c, built by one `make signoff` with
@@ -92,50 +101,39 @@ the timing models agree with flat timing within 2.4 ps at SS and FF
 (doc/integration.rst). `signoff run signoff/snaefell_iqc.toml --release`
 was then run once on that build; its verdict is in `runs/r15-release.rst`.
 The block was released not signed off, with run 15's three misses (slew,
-V1.S.2 and insertion delay) open in its `signoff/pending`; runs after the
-release have not been released. The views are rebuilt from a clean checkout of the
-release commit by `make views` (which builds the block first), into
+V1.S.2 and insertion delay) open in its `signoff/pending`; runs 16 to 21
+were not released. Its views are rebuilt from a clean checkout of commit
+fef5b7c by `make views` (which builds the block first), into
 build/flow/views.
 
 ## Open items
 
-- **Clock insertion delay** (own check, failed): 355.2 ps in run 19 (commit 6c0f44f) against
-  350 ps, at `u_network.u_output.entry[24].value_q_reg[2]/CLK`; the trunk
-  from the corner pin to the root at the centre of the sinks' extent takes
-  100 ps. Attempts: taps of 6 drivers (run 14, commit a3b94bf, 351.6 ps),
-  taps of 8 (runs 15 and 16, 362.7 and 361.5 ps), crowded tree nodes split
-  (run 17, commit a240687, 355.2 ps, skew 69.3 to 57.6 ps), and the root 40 um west
-  (run 18, commit a194b10: 337.2 ps and skew 67.5 ps, every own check
-  passing, but 14 slew pins left by its ECO; run 20 at commit 6f26c8e, a
-  second ECO round restarted on run 18's database, left 5 slew pins (worst 325.7 ps) and an unbuffered scan_in[0]). The
-  landed flow keeps the root at the centre, so the item stays in
-  `signoff/pending` with run 19's figure. What closes it is known: the
-  root 40 um west, with a slew repair that does not lengthen the nets
-  that the ECO routes again (`runs/r17-closure.rst`).
-- **No buffer after the scan_in ports** (flow defect, found in run 20, commit 6f26c8e):
-  each chain's first SI pin hangs on its `scan_in` port net, while each
-  `scan_out` gets a buffer (`flow/scan.tcl`). Sign-off's port_buffers
-  check passes only where hold repair happens to put a buffer there, as it
-  did on every `scan_in` in run 19; in runs 18 and 20 `scan_in[0]` had
-  none. A buffer after each `scan_in` port is the fix; it has not been
-  made or run.
-- The ECO's slew step buffers load pins within 10% of the limit. At 15% a
-  trial on run 16's database stopped in the route with DRT-1231 (no
-  access point for a scan-enable pin beside a new buffer); the router's
-  error is not handled by the flow.
+- **Slew into the ECO** (run 22, commit 2279ad3): the routed database
+  still reads 48 slew pins at the ECO's start (up to 625 ps), on nets that
+  the repair at global route buffered by their estimated length and that
+  came out far slower once routed in the channels between the SRAM stacks;
+  the 25% margin there did not reach them. The ECO cleared all of them in
+  one round, so sign-off passes, but the issue's aim of a few pins at most
+  is not met. A second repair on the routed estimate of those nets is the
+  likely fix; it has not been tried (`runs/r22-release.rst`, Section 3.3).
+- The ECO's retry after DRT-1231 has not met a real failure: run 22's
+  route did not stop on it. It passes on a stand-in router that prints the
+  message of the router's source (`tests/cases/eco_route_retry.tcl`, run
+  after `make place`), which is not the router itself.
+- **Hold buffers on shift paths inside one tap**: 50 same-leaf and 188
+  same-tap buffers of run 22's 681. The three read keep about 12 ps of hold
+  at FF without their buffer; the flow's hold margins (10 and 15 ps on
+  estimated parasitics) put them in. A shift-path margin of its own, or
+  removal after extraction, has not been made (`runs/r22-release.rst`,
+  Section 3.5).
 - V1 corner spacing (V1.S.2) is repaired in the ECO by the project's own
   pair finder (`flow/cut_spacing.tcl`), which applies the 23 nm rule only;
   V1.S.3 and V1.S.4 (30 and 27 nm without end-caps) are left to sign-off,
-  whose deck reads the 1,083 V1.S.4 markers in the windows drawn as a class
-  that stock blocks break too.
+  whose deck reads the markers in the windows drawn as a class that stock
+  blocks break too.
 - The design is above the specification's estimate of 47,000 placed cells
   even at `MIRROR_TAPS` = 1 (block specification, Section 12): 53,971
-  synthesized and 60,316 routed.
-- Hold buffers: 703 in run 14's final block (commit a3b94bf) against about
-  4,950 in run 12 (commit 56c7367); 232 of them on shift paths between
-  flops of the same leaf or tap were not read one by one
-  (`runs/r14-closure.rst`, Section 2.6). Runs 17 to 19 were not broken
-  down again.
+  synthesized and 60,603 routed in run 22.
 - Five mutants survive the sign-off draw (numbers 5, 28, 95, 99 and 108 at
   iqc_coef.sv:78 and :261, iqc_window.sv:135 and iqc_scheduler.sv:245 and
   :756). None changed any output in any cycle of the 12 bench runs, none is
@@ -144,8 +142,6 @@ build/flow/views.
   the design check (bench/inside) or cannot reach the renamed nets of the
   mutants' netlist (`runs/mutants.rst`). Three different attempts failed;
   they stay listed.
-- Release 1.0's views are run 15's; the block of run 19 has no released
-  views (its views passed all 14 checks in the run, pass, 14 of 14 view checks).
 - The views' SS and FF SPEF are the same nominal extraction, because the
   kit's extraction rules hold one corner; a Liberty arc carries one delay,
   so hold must be read from the FF view and setup from the SS view.
@@ -175,8 +171,12 @@ the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 ## Use
 
 The test command is `make ci`, which `bash .ci/run` calls after checking
-the tools. A whole `make signoff` from a clean checkout takes about two
-hours on 8 threads and about 15 GB of memory in detailed routing.
+the tools (427 s under `env -i` with an empty HOME, at commit d5b70d7, while run 22 was in sign-off). A whole `make signoff` from a clean
+checkout on 8 threads takes a time that depends on the machine: about two
+hours in runs 17 and 19, and 3 h 50 min in run 22 (global route and repair
+54 minutes, detailed route 62, ECO 41, sign-off 31), with a peak of
+18.6 GB in the ECO's route and 14.8 GB in detailed route
+(`runs/r22-release.rst`).
 
 | command | what it does |
 |---|---|

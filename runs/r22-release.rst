@@ -208,9 +208,39 @@ stand, and cost about 238 cells of the 60,603.
 
 .. code-block:: text
 
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  size         2 of 2 items passed, 68 s
+   PASS  structure    6 of 6 items passed, 75 s
+   PASS  design       14 of 14 items passed, 86 s
+   PASS  bench        15 of 15 items passed, 93 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed, 178 s
+   PASS  equiv        6 of 6 items passed, 186 s
+   PASS  crossings    2 of 2 items passed, 202 s
+   PASS  lvs          7 of 7 items passed, 607 s
+   PASS  grid         7 of 7 items passed, 754 s
+   PASS  gatesim      24 of 24 items passed, 768 s
+   PASS  placement    4 of 4 items passed, 790 s
+   PASS  power        3 of 3 items passed, 904 s
+   PASS  parasitics   3 of 3 items passed, 918 s
    PASS  electrical   13 of 13 items passed, 918 s
    PASS  slack        36 of 36 items passed, 920 s
+   PASS  corners      11 of 11 items passed, 920 s
+   PASS  macros       11 of 11 items passed, 986 s
+   PASS  ir           2 of 2 items passed, 1278 s
+   PASS  exceptions   3 of 3 items passed, 1308 s
+   PASS  constrained  19 of 19 items passed, 1308 s
+   PASS  clocks       10 of 10 items passed, 1308 s
+   PASS  sdc          20 of 20 items passed, 1309 s
+   PASS  routing      6 of 6 items passed, 1762 s
+   PASS  mutants      2 of 2 items passed, 1898 s
    PASS  drc          3 of 3 items passed, 2049 s
+   PASS  rtl          7 of 7 items passed, 2326 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS snaefell_iqc: 28 passed; not applicable: lock, frozen,
    antenna, rebuilt, levels, faults

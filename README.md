@@ -84,8 +84,9 @@ clone with an empty build folder, which ended SIGNOFF PASS (27 passed)
 with every own script and all 14 view checks passing
 (`runs/r22-release.rst`). The release commit that carries these documents
 adds to 2279ad3 only documents, `runs/`, the empty `signoff/pending` (the
-clock check's row left it once the check passed) and the CI script's
-default for `FLOW_HOME`; no input of the flow, the RTL or the
+clock check's row left it once the check passed), the CI script's default
+for `FLOW_HOME` and a test of the ECO's route retry
+(`tests/cases/eco_route_retry.tcl`); no input of the flow, the RTL or the
 constraints differs, which `git diff 2279ad3 -- rtl constraints flow
 scripts signoff/snaefell_iqc.toml Makefile` shows. `signoff run
 signoff/snaefell_iqc.toml --release` was then run once on run 22's build:

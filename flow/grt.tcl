@@ -54,6 +54,17 @@ global_route -start_incremental
 repair_stage $grt_setup_margin $grt_hold_margin $grt_slew_margin
 global_route -end_incremental -congestion_report_file $report_dir/5_2_grt_congestion.rpt
 
+# The nets that the repair above buffered were judged by their estimated
+# length; routed in the channels between the SRAM stacks, 43 pins of them
+# read up to 725 ps and port 5's read-gate enables -125.8 ps in run 22.
+# A second repair on their routed estimate, and their route again, left 3
+# pins (worst 329.7 ps) and +14.1 ps in a trial on run 22's tree database.
+estimate_parasitics -global_routing
+write_timing_reports 5_2a_grt
+global_route -start_incremental
+repair_stage $grt_setup_margin $grt_hold_margin $grt_slew_margin
+global_route -end_incremental -congestion_report_file $report_dir/5_2b_grt_congestion.rpt
+
 estimate_parasitics -global_routing
 write_timing_reports 5_2_grt
 write_db $build_dir/5_2_grt.odb

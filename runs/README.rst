@@ -291,6 +291,20 @@ iterations the run 9 placement routes globally with no overflow
        global route and the ECO's wider margin on nets it routes again:
        SIGNOFF PASS (27 passed); every own check passes, insertion 331.9 ps and skew
        61.1 ps; the closing run of release 1.1
+   * - 23
+     - global-route stage only, working tree, the flow of commit 8c6ee86
+       on the tree database of commit 2279ad3 (``r22-release.rst``,
+       Section 3.3)
+     - global route with a second repair
+     - +14.1 (estimate)
+     - 0.0
+     - +15.0 (estimate)
+     - 0
+     - 60,679
+     - not recorded
+     - a second repair on the routed estimate takes the slew pins at the
+       end of global route from 43 (up to 725 ps) to 3 (329.7 ps); not
+       routed, not in the landed flow
 
 2 Records
 =========

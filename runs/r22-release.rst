@@ -130,10 +130,21 @@ there had itself buffered: for example the SRAM write bit
 (128.7, 65.9) um to a new buffer ``wire29777`` 99 um north in the channel
 between the symbol SRAM stacks. The repair judges the nets that it builds
 by their estimated length; routed in the channel, they come out far
-slower. A second repair on the routed estimate of those nets, before they
-are routed again, is the likely fix; it has not been tried. The ECO then
-left no slew pin, with the 20% margin on the 125 nets that it routed again
-and 10% on the rest, in one round.
+slower. The ECO then left no slew pin, with the 20% margin on the 125 nets
+that it routed again and 10% on the rest, in one round.
+
+A trial after the run (run 23 in the run table) repeated the global-route
+stage on the tree database of commit 2279ad3, built in the working tree
+beside run 22, with a second repair (``repair_stage`` with the same
+margins) on the routed estimate after the first repair's nets were routed,
+and a second incremental route. Its first repair equalled run 22's
+(-125.8 ps and 43 slew pins after it). The second found 54 slew pins, put
+in 86 buffers in 52 nets, 21 setup buffers and 4 hold buffers, and left
+3 slew pins (worst ``_62802_/A`` at 329.7 ps), +14.1 ps setup and +15.0 ps
+hold at the end of global route, with 60,679 cells (111 more); the stage
+took 58 minutes (54 in run 22). It is kept on the branch merged at commit
+d8bb736 and is not in the landed flow: it has not been routed, extracted
+or signed off.
 
 3.4 The ECO's own defects
 -------------------------

@@ -114,9 +114,12 @@ build/flow/views.
   the repair at global route buffered by their estimated length and that
   came out far slower once routed in the channels between the SRAM stacks;
   the 25% margin there did not reach them. The ECO cleared all of them in
-  one round, so sign-off passes, but the issue's aim of a few pins at most
-  is not met. A second repair on the routed estimate of those nets is the
-  likely fix; it has not been tried (`runs/r22-release.rst`, Section 3.3).
+  one round, so sign-off passes, but the aim of a few pins at most is not
+  met. A second repair on the routed estimate of those nets left 3 pins
+  (worst 329.7 ps) and +14.1 ps at the end of global route in a
+  stage-only trial (run 23, commit 8c6ee86, kept in the history); it has
+  not been routed or signed off, so the landed flow stays run 22's
+  (`runs/r22-release.rst`, Section 3.3).
 - The ECO's retry after DRT-1231 has not met a real failure: run 22's
   route did not stop on it. It passes on a stand-in router that prints the
   message of the router's source (`tests/cases/eco_route_retry.tcl`, run

@@ -221,7 +221,6 @@ stand, and cost about 238 cells of the 60,603.
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  size         2 of 2 items passed, 68 s
    PASS  structure    6 of 6 items passed, 75 s
    PASS  design       14 of 14 items passed, 86 s
@@ -256,7 +255,9 @@ stand, and cost about 238 cells of the 60,603.
    SIGNOFF PASS snaefell_iqc: 28 passed; not applicable: lock, frozen,
    antenna, rebuilt, levels, faults
 
-It started at 13:12 and ended at 13:52 UTC with exit status 0. Its figures
+One line is left out of the listing above: ``lock``, not applicable,
+because the clean clone has no locked limits beside it. It started at
+13:12 and ended at 13:52 UTC with exit status 0. Its figures
 equal those of the run above, and ``record`` compared them with
 ``runs/signoff.csv`` (16 of 16 items). ``lock`` is not applicable for the
 reason given in Section 2.

@@ -166,8 +166,8 @@ ECO route retry after DRT-1231
 ``tests/cases/eco_route_retry.tcl`` runs the ECO's ``eco_route`` (read from
 ``flow/eco.tcl``) on the placed database with a stand-in router that prints
 the router's DRT-1231 message for one SE pin and fails. With the flow's
-setting it passed; with no retries allowed (``access_retries`` 0, in a copy
-under /tmp) it failed:
+setting (``access_retries``, read from ``flow/eco.tcl``) it passed; with no
+retries allowed (``access_retries`` 0, in a copy under /tmp) it failed:
 
 .. code-block:: text
 

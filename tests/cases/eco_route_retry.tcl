@@ -5,7 +5,7 @@
 # Run after `make place`: openroad -no_init -exit tests/cases/eco_route_retry.tcl
 # The router is replaced by a stand-in that prints the router's DRT-1231
 # message for one SE pin and fails on its first call, then succeeds. The
-# ECO's eco_route (taken from flow/eco.tcl) must clear that pin's net and
+# ECO's eco_route and its access_retries (both read from flow/eco.tcl) must clear that pin's net and
 # route once more; a stand-in that keeps failing must stop it after
 # access_retries routes again. It prints PASS or FAIL.
 
@@ -22,7 +22,10 @@ if {![regexp {(proc eco_route \{drc_report\} \{.*?\n\})\n} $text -> body]} {
   exit 1
 }
 eval $body
-set access_retries 2
+if {![regexp {\nset access_retries\s+(\d+)} $text -> access_retries]} {
+  puts "FAIL eco_route_retry: no access_retries in flow/eco.tcl"
+  exit 1
+}
 
 set pin_name {g_port\[0\].u_port.read_data_reg\[32\]/SE}
 if {[$block findITerm $pin_name] eq "NULL"} {

@@ -154,4 +154,11 @@ signoff: $(FLOW)/6_final.odb
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) views || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/snaefell_iqc || status=1; \
+	  $(MAKE) -s --no-print-directory power-breakdown || status=1; \
 	  exit $$status
+
+# Power by unit and by group from the sign-off power report
+.PHONY: power-breakdown
+power-breakdown:
+	@python3 scripts/power_breakdown.py --instances $(SIGNOFF_OUT)/snaefell_iqc/power/instances.tsv \
+	  --netlist $(FLOW)/6_final.v --out $(REPORTS)/power_breakdown.rst

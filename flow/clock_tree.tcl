@@ -18,10 +18,16 @@
 # Nets take the name of their driver with the suffix _net, so that no net
 # is named like an instance.
 
+# BUFx24 taps, each driving at most six gates or leaf buffers, drew 7.7 mW
+# of the block's 68.9 mW in run 22, and the BUFx24 nodes another 2.3 mW.
+# With BUFx12f taps and BUFx16f nodes the tree-stage estimate on run 22's
+# placement read 336.7 ps of insertion against 347.6 ps, and 73.3 ps of
+# skew against 64.0 ps, which the root's move back to 20 um west in
+# flow/cts.tcl brings to 340.1 and 63.7 ps (run 24).
 namespace eval ctree {
   variable depth        4
-  variable node_master  BUFx24_ASAP7_75t_SL
-  variable tap_master   BUFx24_ASAP7_75t_SL
+  variable node_master  BUFx16f_ASAP7_75t_SL
+  variable tap_master   BUFx12f_ASAP7_75t_SL
   variable leaf_master  BUFx12f_ASAP7_75t_SL
   variable tap_limit    6
   variable leaf_limit   12

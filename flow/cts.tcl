@@ -17,7 +17,7 @@ source flow/scan.tcl
 # The tree itself is flow/clock_tree.tcl, with its buffers and limits.
 set cts_upper_layers  M6-M7
 set trunk_spacing     300.0
-set root_west         40.0
+set root_west         20.0
 set trunk_buffer      BUFx24_ASAP7_75t_SL
 set root_buffer       BUFx24_ASAP7_75t_SL
 set clock_gate_cell   ICGx8DC_ASAP7_75t_SL
@@ -174,7 +174,9 @@ legalize {1500 300}
 # tree-stage estimate read 355.1, 350.7, 347.6, 346.1 and 350.5 ps with the
 # root 0, 20, 40, 60 and 80 um west, at a skew of 54.4, 54.4, 64.0, 74.8
 # and 85.0 ps. At 40 um west the extraction read 337.2 and 337.3 ps (runs
-# 18 and 20, runs/r17-closure.rst).
+# 18 and 20, runs/r17-closure.rst). With the lighter tree of run 24 the
+# estimate read 336.7, 338.2 and 340.1 ps at 40, 30 and 20 um west, at a
+# skew of 73.3, 68.5 and 63.7 ps, and the root went to 20 um west.
 set sinks [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 lassign [ctree::extent [lmap iterm [concat $sinks $sram_pins] { list $iterm {*}[iterm_center $iterm] }]] \
   x0 y0 x1 y1

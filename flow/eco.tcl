@@ -7,6 +7,7 @@ source flow/setup.tcl
 source flow/report.tcl
 source flow/legalize.tcl
 source flow/cut_spacing.tcl
+source flow/repair.tcl
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -168,6 +169,41 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Cells added, resized or moved since the state before repair, by name
+proc eco_changes {before} {
+  set changes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      dict set changes $name added
+      continue
+    }
+    lassign [dict get $before $name] master x y
+    lassign [$inst getLocation] nx ny
+    if {$master ne [[$inst getMaster] getName]} {
+      dict set changes $name resized
+    } elseif {$x != $nx || $y != $ny} {
+      dict set changes $name moved
+    }
+  }
+  return $changes
+}
+
+# Signal nets on the named cells
+proc eco_nets {names} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
 set_routing_layers -signal $signal_layers -clock $cts_upper_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjust
 # Without the incremental router's view of the existing routes no edit can
@@ -180,10 +216,7 @@ if {[catch {global_route -start_incremental} message]} {
 
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_util
-set_dont_use $slvt_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_util
-unset_dont_use $slvt_cells
-set_dont_use $dont_use_cells
+repair_hold $eco_hold_margin
 
 # ----------------------------------------------------------------------------
 # Slew left by repair
@@ -212,19 +245,7 @@ set_dont_use $dont_use_cells
 #
 # Nets that the route below draws again, as far as repair has decided them:
 # every net on a cell that it added or resized.
-set reroute {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set reroute [$net getName] 1
-    }
-  }
-}
+set reroute [eco_nets [dict keys [eco_changes $before]]]
 set slew_floor    [expr {(1.0 - $eco_slew_margin) * $eco_slew_limit}]
 set reroute_floor [expr {(1.0 - $eco_reroute_margin) * $eco_slew_limit}]
 set_max_transition $reroute_floor [current_design]
@@ -233,21 +254,18 @@ report_check_types -max_slew -violators
 set slew_report [utl::teeStringEnd]
 set_max_transition $eco_slew_limit [current_design]
 set slew_nets {}
-set escape_brackets {[ \\[ ] \\]}
+set pins_by_name {}
+foreach pin [get_pins */*] {
+  dict set pins_by_name [get_full_name $pin] $pin
+}
 foreach line [split $slew_report \n] {
   if {[regexp {^\s*(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name limit slew]} {
-    # Brackets in instance names are literal; in a macro's pin name they
-    # index its bus.
-    set pin [get_pins -quiet [string map $escape_brackets $pin_name]]
-    set slash [string last / $pin_name]
-    if {[llength $pin] == 0 && $slash > 0} {
-      set pin [get_pins -quiet [string map $escape_brackets [string range $pin_name 0 [expr {$slash - 1}]]][string range $pin_name $slash end]]
-    }
-    if {[llength $pin] == 0} {
-      # A port is judged by the constraints' driving cell and load.
-      if {[llength [get_ports -quiet $pin_name]]} {
-        continue
-      }
+    # A port is judged by the constraints' driving cell and load.
+    if {[dict exists $pins_by_name $pin_name]} {
+      set pin [dict get $pins_by_name $pin_name]
+    } elseif {[llength [get_ports -quiet $pin_name]]} {
+      continue
+    } else {
       utl::error FLW 62 "ECO: slew report names $pin_name, which is no pin"
     }
     set net [get_nets -quiet -of_objects $pin]
@@ -310,11 +328,10 @@ if {[llength $slew_insts]} {
 
 # Cells that the repair left alone are locked, so that legalization moves
 # only new and resized ones.
+set repaired [eco_changes $before]
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $repaired [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -330,32 +347,12 @@ foreach inst $locked {
 # ----------------------------------------------------------------------------
 # Every net on a new, resized or moved cell loses its wires and is routed
 # again.
-set changed {}
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-  } else {
-    lassign [dict get $before $name] master x y
-    lassign [$inst getLocation] nx ny
-    if {$master ne [[$inst getMaster] getName]} {
-      incr resized
-    } elseif {$x != $nx || $y != $ny} {
-      incr moved
-    } else {
-      continue
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
+set changes [eco_changes $before]
+set kinds {added 0 resized 0 moved 0}
+dict for {name kind} $changes {
+  dict incr kinds $kind
 }
+set changed [eco_nets [dict keys $changes]]
 set cut_nets [cuts::block_sites $block $cut_pairs]
 foreach net $cut_nets {
   dict set changed [$net getName] $net
@@ -365,7 +362,8 @@ dict for {name net} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: $added cells added, $resized resized, $moved moved, [dict size $changed] nets to route again\
+puts "ECO: [dict get $kinds added] cells added, [dict get $kinds resized] resized, [dict get $kinds moved] moved,\
+  [dict size $changed] nets to route again\
   ([llength $cut_nets] for V1 spacing)"
 
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt

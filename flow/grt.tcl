@@ -14,11 +14,10 @@ source flow/repair.tcl
 set cts_upper_layers    M6-M7
 # Run 11 lost 35 ps of setup, 11 ps of hold and 318 pins of slew between
 # this stage's estimate and sign-off's extraction, so the repair here keeps
-# margins of about that size. At a 15% slew margin the routed database
-# still read 55 slew pins in run 17 and 81 in run 18, and in run 18 one
-# scan-enable net of 66 loads, which repair here had left, read up to
-# 334 ps once the ECO had routed it again: 23% over the 272 ps that a 15%
-# margin allows. The margin is 25%.
+# margins of about that size. The slew margin rose from 15% to 25% after
+# runs 17 and 18 left 55 and 81 slew pins on the routed database, yet run 22
+# still met 48, so the margin alone does not reach the cause: the second
+# repair below does.
 set grt_setup_margin    25
 set grt_hold_margin     15
 set grt_slew_margin     25
@@ -53,6 +52,19 @@ write_timing_reports 5_1_grt
 global_route -start_incremental
 repair_stage $grt_setup_margin $grt_hold_margin $grt_slew_margin
 global_route -end_incremental -congestion_report_file $report_dir/5_2_grt_congestion.rpt
+
+# Second repair on the routes of the first one's buffers
+# The first repair judges the nets that it buffers by their estimated
+# length. Routed in the channels between the SRAM stacks, 43 pins of them
+# read up to 725 ps in run 22, a 25% slew margin notwithstanding, and the
+# ECO met 48 slew pins. A second repair on their routed estimate, with the
+# changed nets routed again, left 3 pins (worst 329.7 ps) and +14.1 ps in
+# run 23, a trial on run 22's tree database.
+estimate_parasitics -global_routing
+write_timing_reports 5_2a_grt
+global_route -start_incremental
+repair_stage $grt_setup_margin $grt_hold_margin $grt_slew_margin
+global_route -end_incremental -congestion_report_file $report_dir/5_2b_grt_congestion.rpt
 
 estimate_parasitics -global_routing
 write_timing_reports 5_2_grt

@@ -37,7 +37,10 @@ $(STAMPS)/5_spef.md5: $(FLOW)/5_route.odb flow/extract.tcl flow/config.tcl FORCE
 $(STAMPS)/5_eco.md5: $(FLOW)/5_route.odb $(FLOW)/5_route.spef flow/eco.tcl flow/cut_spacing.tcl flow/legalize.tcl flow/repair.tcl flow/recover.tcl $(BACKEND) FORCE
 	$(stamp)
 
-$(STAMPS)/6_final.md5: $(FLOW)/5_eco.odb flow/finish.tcl scripts/gds_stream.py scripts/placement_picture.py $(BACKEND) FORCE
+$(STAMPS)/5_eco_slew.md5: $(FLOW)/5_eco.odb $(FLOW)/5_eco.spef flow/eco_slew.tcl flow/cut_spacing.tcl flow/legalize.tcl $(BACKEND) FORCE
+	$(stamp)
+
+$(STAMPS)/6_final.md5: $(FLOW)/5_eco_slew.odb flow/finish.tcl scripts/gds_stream.py scripts/placement_picture.py $(BACKEND) FORCE
 	$(stamp)
 
 # The pattern stamps are kept, or make would delete them as intermediate
@@ -65,6 +68,11 @@ $(FLOW)/5_route.spef: $(STAMPS)/5_spef.md5
 
 $(FLOW)/5_eco.odb: $(STAMPS)/5_eco.md5
 	$(call run,5_eco,$(OPENROAD) flow/eco.tcl)
+
+$(FLOW)/5_eco.spef: $(FLOW)/5_eco.odb
+
+$(FLOW)/5_eco_slew.odb: $(STAMPS)/5_eco_slew.md5
+	$(call run,5_eco_slew,$(OPENROAD) flow/eco_slew.tcl)
 
 $(FLOW)/6_final.odb: $(STAMPS)/6_final.md5
 	$(call run,6_final,$(OPENROAD) flow/finish.tcl)

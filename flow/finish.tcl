@@ -21,7 +21,7 @@ set gds_empty     {fakeram7_.*}
 set picture_width 800
 
 set ::clock_tree_built 1
-load_stage $build_dir/5_eco.odb
+load_stage $build_dir/5_eco_slew.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -166,7 +166,7 @@ about 465 um of wire from the pin, so the upper tree uses SLVT buffers on M6
 and M7.
 
 The trunk runs from the pin north through the first channel and east along
-the band to the root, a ``BUFx24`` 40 um west of the centre of the extent
+the band to the root, a ``BUFx24`` 20 um west of the centre of the extent
 of the tree's sinks (the centre is at about 161, 100 um). A ``BUFx24`` beside the pin drives the whole
 217 um to the root, where run 12 spent 100 ps in three ``BUFx16f`` stages at
 the minimum width; two stages read 3.8 ps later at the tree stage than one.
@@ -175,7 +175,11 @@ trunk and about half the extent. The fix of DR-9 (design review) puts the
 root in the centre band near x = 120 um, 40 um west of the centre of the
 sinks' extent (about 121, 100 um). At the centre the trunk took 100 ps and
 the insertion delay read 355.2 ps (run 19, commit 6c0f44f); 40 um west it
-reads 331.9 ps (run 22, commit 2279ad3, ``runs/r22-release.rst``). The
+read 331.9 ps (run 22, commit 2279ad3, ``runs/r22-release.rst``). Release
+1.2 takes lighter node and tap buffers, whose shorter branches near the
+root widen the skew, and moves the root back to 20 um west, where the
+tree-stage estimate read 340.1 ps and 63.7 ps against run 22's tree's
+347.6 and 64.0 ps (run 24, ``runs/r24-tree.rst``). The
 first runs with the root there (runs 18 and 20) left slew pins after the
 ECO and an unbuffered ``scan_in[0]``; the flow of run 22 mends both where
 they start (``runs/r17-closure.rst``, ``runs/r22-release.rst``).
@@ -183,11 +187,12 @@ they start (``runs/r17-closure.rst``, ``runs/r22-release.rst``).
 Below the root the project's own quadrant tree (``flow/clock_tree.tcl``)
 replaces the tool's tree builder, which missed both targets in the trials of
 run 10 and in run 11 (``runs/r10-clock-tree.rst``). Each level splits its quadrant of the extent
-into four and puts a ``BUFx24`` at the centroid of each quadrant's sinks;
+into four and puts a ``BUFx16f`` at the centroid of each quadrant's sinks;
 three such levels lead to the taps. In each last-level quadrant the drivers
 (clock gates, SRAM clock buffers and one ``BUFx12f`` leaf buffer for each
 cluster of at most 12 ungated registers) are split into groups of at most
-six, each fed by a ``BUFx24`` tap at its centroid. A last-level buffer whose
+six, each fed by a ``BUFx12f`` tap at its centroid (``BUFx24`` nodes and
+taps up to release 1.1, whose 260 taps alone drew 7.7 mW). A last-level buffer whose
 quadrant would need more than eight taps is replaced by one buffer for each
 of its four quadrants, at the same depth, and a buffer above whose net would
 then carry more than eight of them is split at its own level into buffers of

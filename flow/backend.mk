@@ -34,10 +34,10 @@ $(STAMPS)/5_route.md5: $(FLOW)/5_2_grt.odb flow/drt.tcl flow/report.tcl $(SETUP)
 $(STAMPS)/5_spef.md5: $(FLOW)/5_route.odb flow/extract.tcl flow/config.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/5_eco.md5: $(FLOW)/5_route.odb $(FLOW)/5_route.spef flow/eco.tcl flow/cut_spacing.tcl flow/legalize.tcl flow/repair.tcl flow/recover.tcl $(BACKEND) FORCE
+$(STAMPS)/5_eco.md5: $(FLOW)/5_route.odb $(FLOW)/5_route.spef flow/eco.tcl flow/cut_spacing.tcl flow/legalize.tcl flow/repair.tcl $(BACKEND) FORCE
 	$(stamp)
 
-$(STAMPS)/5_eco_slew.md5: $(FLOW)/5_eco.odb $(FLOW)/5_eco.spef flow/eco_slew.tcl flow/cut_spacing.tcl flow/legalize.tcl $(BACKEND) FORCE
+$(STAMPS)/5_eco_slew.md5: $(FLOW)/5_eco.odb $(FLOW)/5_eco.spef flow/eco_slew.tcl flow/recover.tcl flow/cut_spacing.tcl flow/legalize.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(STAMPS)/6_final.md5: $(FLOW)/5_eco_slew.odb flow/finish.tcl scripts/gds_stream.py scripts/placement_picture.py $(BACKEND) FORCE

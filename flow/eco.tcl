@@ -411,22 +411,3 @@ puts "ECO: end [violation_counts]"
 if {$violations} {
   utl::error FLW 62 "$violations violations left after the ECO route, see $report_dir/5_eco_drc.rpt"
 }
-
-# ----------------------------------------------------------------------------
-# Vt recovery
-# ----------------------------------------------------------------------------
-# SLVT cells with setup slack to spare take their LVT twin, which has the
-# same footprint, so no wire changes and the extraction stays valid. On run
-# 22's final database this swapped 5,337 cells (SLVT 12.3% to 3.5%), took
-# setup from +21.8 to +15.0 ps and cut the standard cells' leakage at SS by
-# a quarter (run 25). The database written above stays unless the step
-# succeeds.
-set vt_setup_margin 15
-source flow/recover.tcl
-if {[catch {recover_vt $build_dir/5_eco.spef $vt_setup_margin} message]} {
-  puts "ECO: no Vt recovery, the database is kept as routed: $message"
-} else {
-  write_db $build_dir/5_eco.odb
-  write_timing_reports 5_eco_vt
-  puts "ECO: after Vt recovery [violation_counts]"
-}

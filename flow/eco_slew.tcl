@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_slew.tcl  Slew round on the routed block after the ECO
+# eco_slew.tcl  Vt recovery and slew round after the ECO
 # ============================================================================
 
 set flow_corners {ss ff}
@@ -44,8 +44,26 @@ proc violation_counts {} {
     slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]
 }
 
-write_timing_reports 5_slew_start
 puts "SLEW: start [violation_counts]"
+
+# ----------------------------------------------------------------------------
+# Vt recovery
+# ----------------------------------------------------------------------------
+# SLVT cells with setup slack to spare take their LVT twin, which has the
+# same footprint and pins, so no wire changes and the ECO's extraction
+# stays valid. On run 22's final database this swapped 5,337 cells (SLVT
+# 12.3% to 3.5%) and took setup from +21.8 to +15.0 ps (run 25). It runs
+# here, before any extraction in this session: run 27 ran it in the ECO
+# after the extraction there, and the database that it wrote then had lost
+# the router's patches (6 wires missing from the GDS at sign-off, and
+# DRT's checkConnectivity break on s_axis_tdata[30] in the next route).
+set vt_setup_margin 15
+source flow/recover.tcl
+if {[catch {recover_vt $spef $vt_setup_margin} message]} {
+  puts "SLEW: no Vt recovery: $message"
+}
+write_timing_reports 5_slew_start
+puts "SLEW: after Vt recovery [violation_counts]"
 
 # ----------------------------------------------------------------------------
 # Pins near or over the limit

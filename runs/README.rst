@@ -305,6 +305,103 @@ iterations the run 9 placement routes globally with no overflow
      - a second repair on the routed estimate takes the slew pins at the
        end of global route from 43 (up to 725 ps) to 3 (329.7 ps); not
        routed, not in the landed flow
+   * - 24
+     - tree stage only, six variants in working copies at 3 or 4 threads,
+       on run 22's placement (``r24-tree.rst``)
+     - clock tree and repair
+     - +1.6 (c4, estimate)
+     - 0.0
+     - +7.4 (c4, estimate)
+     - not run
+     - 58,530 (c4)
+     - 9,797 (c4)
+     - ``BUFx12f`` taps and ``BUFx16f`` nodes with the root 20 um west read
+       340.1 ps of insertion and 63.7 ps of skew at the tree estimate,
+       against 347.6 and 64.0 ps for run 22's tree; taken into release 1.2
+   * - 25
+     - Vt recovery only, working copy, on run 22's final database
+       (``r24-tree.rst``)
+     - final database, swaps timed with its extraction
+     - +15.0
+     - 0.0
+     - +8.5 (FF)
+     - not run
+     - 60,603
+     - 9,902
+     - 5,337 SLVT cells take their LVT twin in 836 s: SLVT 12.3% to 3.5%,
+       standard-cell leakage -25% at SS and -29% at TT (Liberty averages);
+       taken into the ECO
+   * - 26
+     - ``make signoff``, clean clone, commit 71fa854
+     - stopped in placement
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - stopped by hand 8 minutes in, to take in the Vt recovery of run 25
+   * - 27
+     - ``make signoff``, clean clone, commit 03f988c (``r27-release.rst``)
+     - routed, ECO, own checks, views, whole sign-off run
+     - see record
+     - see record
+     - see record
+     - 0
+     - 60,335 (after the ECO)
+     - see record
+     - the closing attempt of release 1.2; its ECO left 15 SE pins of port
+       5's read gate at up to 337.1 ps on a net that its repair built
+   * - 28
+     - first half of the global-route stage, working copy, on run 22's tree
+       database (``r28-grt-study.rst``)
+     - first global route, no repair
+     - -325.2 (estimate)
+     - not recorded
+     - not recorded
+     - 0
+     - 58,545
+     - 9,853
+     - 392 of the 578 nets that the repair at global route buffers never
+       exceed 320 ps once routed: the 25% margin meets a band that the
+       tree stage leaves at 240 to 320 ps
+   * - 29
+     - tree stage, working copy, commit 03f988c with ``SDFHx2`` to
+       ``SDFHx4`` allowed and a 25% slew margin (``r29-buffers.rst``)
+     - tree stage, stopped by DPL-0033
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not recorded
+     - not recorded
+     - wider scan flops overlap their neighbours in the slice columns (190
+       overlaps)
+   * - 30
+     - tree and global route, working copy, commit 03f988c with a 25% slew
+       margin at the tree (``r29-buffers.rst``)
+     - global route
+     - +20.5 (estimate)
+     - 0.0
+     - +6.9 (estimate)
+     - 0
+     - 60,451
+     - not recorded
+     - half the buffers at global route (683), but 738 more at the tree:
+       132 cells more than run 27
+   * - 31
+     - global route, then detailed route, working copy, commit 03f988c
+       with a 15% slew margin at global route, on run 27's tree database
+       (``r29-buffers.rst``)
+     - detailed route, stopped by hand
+     - -3.4 (global route, estimate)
+     - -3.4 (global route)
+     - +7.7 (global route)
+     - 0
+     - 59,857 (global route)
+     - 9,975 (global route)
+     - 462 cells fewer than run 27 at global route, 6 slew pins left to
+       the ECO; stopped in detailed route to free the cores for run 32
 
 2 Records
 =========

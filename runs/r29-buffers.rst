@@ -21,8 +21,8 @@ run     change                                          end
 29      tree-stage repair with a 25% slew margin and    tree stage, legalization failed
         ``SDFHx2`` to ``SDFHx4`` allowed
 30      tree-stage repair with a 25% slew margin        global route
-31      global-route slew margin 15% (25% before),      global route, then detailed route
-        both repairs there                              and ECO in the working copy
+31      global-route slew margin 15% (25% before),      global route; stopped in detailed
+        both repairs there                              route
 ======  ==============================================  ================================
 
 2 Results
@@ -63,5 +63,6 @@ slew pins (up to 388.9 ps) for the ECO, against none in run 27.
 3 Not run
 =========
 
-Run 31 was not signed off, and run 30 was not routed. Neither flow is in
+Run 31 was stopped in detailed route, to free its cores for run 32, and
+run 30 was not routed. Neither flow is in
 release 1.2.

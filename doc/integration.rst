@@ -217,6 +217,10 @@ with the same exception.
 5 Power
 =======
 
+The figures of this section are those of release 1.1 (run 22). Release
+1.2's closing attempt (run 27) read 65.9 mW and 1.48% of drop, but failed
+sign-off, so its views are not released.
+
 ``VDD`` and ``VSS`` are pins on M9 only, where the block's mesh runs
 vertically. Straps are 1.6 um wide at a 10.8 um pitch for each rail pair,
 from y 2.151 to 198.729 um, and the SoC connects its supply to them on M9.

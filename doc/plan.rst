@@ -397,11 +397,20 @@ is the closing run of release 1.1.
    * - mutants
      - 93.3% of 30 and 85% of 20
 
+Release 1.2's closing attempt, run 27 (``runs/r27-release.rst``, clean
+clone of commit 03f988c), read 65.9 mW on the workload, 60,335 cells,
+9,827.5 um2, 56.92% utilization, setup +15.0 ps at SS, hold -0.3 ps at FF,
+324.3 ps of insertion and 63.8 ps of skew, 3.5% SLVT and 1.48% of drop, and
+failed sign-off on routing, drc, lvs, slack and electrical. The results
+above stay those of the signed-off release 1.1.
+
 11 Open items
 =============
 
 No target of the specification is open in run 22: sign-off passes with an
-empty pending list, and every own check passes. What stays open is listed
+empty pending list, and every own check passes. The flow of release 1.2 is
+not signed off: run 27's five failures stand in ``signoff/pending``, two of
+them with causes mended but not yet run through sign-off. What stays open is listed
 in the README (Open items): the size above the specification's estimate of
 47,000 placed cells, five surviving mutants that are neither killed nor
 proved, hold buffers on shift paths inside one clock tap that the flow's
@@ -445,3 +454,5 @@ The routed block of run 22 (commit 2279ad3) holds 60,603 cells (tie cells, clock
 hold and repair buffers and gate clones included), 29% above the
 specification's estimate of 47,000. Run 12 held 63,350; the chains restitched by clock
 branch took about 4,200 hold buffers out (``runs/r14-closure.rst``).
+Run 27, with release 1.2's flow, holds 60,335: 279 fewer hold buffers and
+a few more repair buffers than run 22 (``runs/r27-release.rst``).

@@ -16,9 +16,10 @@ OpenROAD's placement estimate. Run 10 has the clock tree and reads slack
 from the global routes, and runs 11, 12, 14 and 15 are routed and timed by
 sign-off (WNS and hold are sign-off's). Runs 1 to 6, 9, 10 and 13 were made
 in the working tree during development and are identified by their time or
-flow commit. Runs 7, 11, 12, 14 to 19, 21 and 22 were made from clean
-clones of the named commits; run 20 was restarted in a copy of run 18's
-build folder. Overflow figures for runs 7 and 9 come from
+flow commit. Runs 7, 11, 12, 14 to 19, 21, 22, 26 and 27 were made from
+clean clones of the named commits; run 20 was restarted in a copy of run
+18's build folder, and run 32 in a copy of run 27's. Runs 23 to 25 and 28
+to 31 are stage trials in working copies. Overflow figures for runs 7 and 9 come from
 estimates with ten and three iterations, which had not converged. With 20
 iterations the run 9 placement routes globally with no overflow
 (``r10-clock-tree.rst``).
@@ -344,14 +345,30 @@ iterations the run 9 placement routes globally with no overflow
    * - 27
      - ``make signoff``, clean clone, commit 03f988c (``r27-release.rst``)
      - routed, ECO, own checks, views, whole sign-off run
-     - see record
-     - see record
-     - see record
+     - +15.0
+     - 0.0
+     - -0.3 (FF)
      - 0
-     - 60,335 (after the ECO)
-     - see record
-     - the closing attempt of release 1.2; its ECO left 15 SE pins of port
-       5's read gate at up to 337.1 ps on a net that its repair built
+     - 60,335
+     - 9,827
+     - the closing attempt of release 1.2: SIGNOFF FAIL (routing, drc,
+       lvs, slack, electrical), every own check passes; 65.9 mW against
+       68.9; the Vt recovery wrote the database after the ECO's extraction
+       had dropped the router's patches, the ECO left 15 SE pins at up to
+       337.1 ps, and a scan_in hold path misses by 0.3 ps
+   * - 32
+     - ``make signoff`` continued in a copy of run 27's build folder with
+       commit 93c1753, from the ECO on
+     - running when this table was written
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - a first pass with commit 4e8baa9 stopped in the new slew round's
+       detailed route on run 27's lost patches (checkConnectivity break,
+       then a segmentation fault); with 93c1753 the ECO runs again
    * - 28
      - first half of the global-route stage, working copy, on run 22's tree
        database (``r28-grt-study.rst``)
@@ -412,8 +429,12 @@ The records of the runs that decided something are in this folder:
 ``r12-routed.rst``, ``r13-tree.rst``, ``r14-closure.rst`` (each class of run
 12's misses), ``r15-release.rst``, ``r17-closure.rst`` (runs 17 to 21:
 V1 spacing, ECO slew, the tree's crowded nodes and the root's position)
-and ``r22-release.rst`` (the closing run of release 1.1, its hold buffers
-and its release verdict).
+``r22-release.rst`` (the closing run of release 1.1, its hold buffers
+and its release verdict), ``r24-tree.rst`` (run 22's power by unit, the
+tree trials and the Vt recovery), ``r27-release.rst`` (the closing attempt
+of release 1.2), ``r28-grt-study.rst`` (what the repair at global route
+repairs, and the ECO's memory) and ``r29-buffers.rst`` (three attempts at
+fewer repair buffers).
 ``checks-bad-input.rst`` shows the own checks failing on planted faults.
 ``mutants.rst`` holds the surviving mutants of the sign-off draw and their
 equivalence proofs.

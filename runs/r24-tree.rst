@@ -60,17 +60,17 @@ placement estimate (``CHECK_ESTIMATE=1``), at SS. Run 22's own tree read
 
 The table below gives the variants.
 
-======  ========  ========  ==========  =========  =======  =======  ======  ======  ============
-trial   taps      nodes     root west   insertion  skew     setup    hold    cells   hold buffers
-======  ========  ========  ==========  =========  =======  =======  ======  ======  ============
-run 22  BUFx24    BUFx24    40 um       347.6 ps   64.0 ps  -0.6 ps  6.4 ps  58,545  263
-c0      BUFx24    BUFx24    40 um       347.6 ps   64.0 ps  -0.6 ps  6.4 ps  58,542  260
-c1      BUFx16f   BUFx24    40 um       345.7 ps   67.0 ps  -11.9 ps 6.6 ps  58,534  210
-c2      BUFx12f   BUFx24    40 um       346.2 ps   70.3 ps  -2.5 ps  6.8 ps  58,562  264
-c3      BUFx12f   BUFx16f   40 um       336.7 ps   73.3 ps  +1.9 ps  7.4 ps  58,510  212
-c4      BUFx12f   BUFx16f   20 um       340.1 ps   63.7 ps  +1.6 ps  7.4 ps  58,530  236
-c5      BUFx12f   BUFx16f   30 um       338.2 ps   68.5 ps  +1.2 ps  7.4 ps  58,519  223
-======  ========  ========  ==========  =========  =======  =======  ======  ======  ============
+======  =======  =======  =========  =========  =======  ========  ======  ======  ============
+trial   taps     nodes    root west  insertion  skew     setup     hold    cells   hold buffers
+======  =======  =======  =========  =========  =======  ========  ======  ======  ============
+run 22  BUFx24   BUFx24   40 um      347.6 ps   64.0 ps  -0.6 ps   6.4 ps  58,545  263
+c0      BUFx24   BUFx24   40 um      347.6 ps   64.0 ps  -0.6 ps   6.4 ps  58,542  260
+c1      BUFx16f  BUFx24   40 um      345.7 ps   67.0 ps  -11.9 ps  6.6 ps  58,534  210
+c2      BUFx12f  BUFx24   40 um      346.2 ps   70.3 ps  -2.5 ps   6.8 ps  58,562  264
+c3      BUFx12f  BUFx16f  40 um      336.7 ps   73.3 ps  +1.9 ps   7.4 ps  58,510  212
+c4      BUFx12f  BUFx16f  20 um      340.1 ps   63.7 ps  +1.6 ps   7.4 ps  58,530  236
+c5      BUFx12f  BUFx16f  30 um      338.2 ps   68.5 ps  +1.2 ps   7.4 ps  58,519  223
+======  =======  =======  =========  =========  =======  ========  ======  ======  ============
 
 Smaller taps and nodes load the level above them less, so the latest
 register (``u_network.u_output.entry[24].value_q_reg[2]``) is reached

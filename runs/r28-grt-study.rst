@@ -89,16 +89,16 @@ The ECO of run 22 took 2,464 s, about 2,030 s of it in the detailed
 router, although 175 nets had lost their wires. The table below compares
 the router in the route stage and in the ECO, from the two logs.
 
-======================  ===================  =================
-router phase            route stage          ECO
-======================  ===================  =================
-memory after pin access 1,522 MB             5,330 MB
-pin access              12:15                11:19
-guides read             668,351              666,972
-iteration 0             16:32, 18,735 viol.  9:55, 1,534 viol.
-iteration 1             18:53, 2,695 viol.   9:57, 100 viol.
-router's own peak       14,486 MB            18,234 MB
-======================  ===================  =================
+=======================  ===================  =================
+router phase             route stage          ECO
+=======================  ===================  =================
+memory after pin access  1,522 MB             5,330 MB
+pin access               12:15                11:19
+guides read              668,351              666,972
+iteration 0              16:32, 18,735 viol.  9:55, 1,534 viol.
+iteration 1              18:53, 2,695 viol.   9:57, 100 viol.
+router's own peak        14,486 MB            18,234 MB
+=======================  ===================  =================
 
 The incremental route reads the guides of every net and repeats pin access
 and the first two iterations over the whole die. It runs on top of about

@@ -31,19 +31,19 @@ run     change                                          end
 The table below compares them with run 27 at the end of each stage. Slack
 is the flow's estimate (placement at the tree, global routes after).
 
-==========================  ===========  ===========  ===========
-figure                      run 27       run 30       run 31
-==========================  ===========  ===========  ===========
-cells after the tree        58,530       59,270       58,530
-tree-stage repair buffers   75 (33 nets) 813 (344)    75 (33)
-first repair at route       1,319 (545)  637 (291)    859 (379)
-second repair at route      33 (19)      46 (26)      25 (16)
-hold buffers at route       159          161          153
-cells after global route    60,319       60,451       59,857
-setup after global route    -13.4 ps     +20.5 ps     -3.4 ps
-hold after global route     +7.7 ps      +6.9 ps      +7.7 ps
-slew pins after it          0            1            6 (worst 388.9 ps)
-==========================  ===========  ===========  ===========
+=========================  ============  =========  ==================
+figure                     run 27        run 30     run 31
+=========================  ============  =========  ==================
+cells after the tree       58,530        59,270     58,530
+tree-stage repair buffers  75 (33 nets)  813 (344)  75 (33)
+first repair at route      1,319 (545)   637 (291)  859 (379)
+second repair at route     33 (19)       46 (26)    25 (16)
+hold buffers at route      159           161        153
+cells after global route   60,319        60,451     59,857
+setup after global route   -13.4 ps      +20.5 ps   -3.4 ps
+hold after global route    +7.7 ps       +6.9 ps    +7.7 ps
+slew pins after it         0             1          6 (worst 388.9 ps)
+=========================  ============  =========  ==================
 
 Run 29 stopped at the tree stage's legalization (DPL-0033): the repair
 made 290 read and window registers ``SDFHx2``, wider than their slice

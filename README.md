@@ -29,7 +29,14 @@ root stands 40 um west of the centre of the sinks' extent (355.2 ps at the
 centre in run 19); each `scan_in` drives its own buffer beside its pin; and
 the ECO left no slew pin in one round. `lock` reads not applicable in the
 clean clone, which has no locked limits beside it; `signoff lock` passes
-in the project's checkout. Run 22 is the run of release 1.1.
+in the project's checkout. Run 22 is the run of release 1.1, which stays
+the block's signed-off release.
+
+**The flow on main is not signed off.** It carries the work of release 1.2
+(power and area recovery), whose closing attempt, run 27 (clean clone of
+commit 03f988c), ended `SIGNOFF FAIL`: routing, drc, lvs, slack and
+electrical (Release 1.2 below, `signoff/pending`). Release 1.2 has not been
+released.
 
 ## Targets and results
 
@@ -76,6 +83,77 @@ cells + macros) / core: 7,871.3 um2 of cells (flops at their scan twin) and
 of 321.408 x 200.880 um, die_area_um2 = 64,564.4 (doc/plan.rst, Section
 7.1). The locked limits hold it as a goal, which passes.
 
+## Release 1.2 (not released)
+
+Release 1.2 aims at less power and fewer cells at 941 ps with every target
+still signed off. Its flow changes, judged at the tree and at global route
+first (runs 24 to 31, `runs/r24-tree.rst`, `runs/r28-grt-study.rst`,
+`runs/r29-buffers.rst`), are:
+
+- a lighter clock tree: `BUFx16f` nodes and `BUFx12f` taps in place of
+  `BUFx24`, with the root 20 um west of the sinks' centre;
+- hold repair in two passes, in which the shift paths between registers
+  below one tap take a 6 ps margin of their own;
+- a second repair at global route on the routed estimate of the nets that
+  the first repair built;
+- a Vt recovery on the routed block, in which SLVT cells with setup slack
+  to spare take their LVT twin, timed with the ECO's extraction;
+- a slew round after the ECO (`flow/eco_slew.tcl`);
+- the power breakdown by unit and group after sign-off
+  (`scripts/power_breakdown.py`, run by `make signoff`).
+
+Run 27 is one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a
+clean clone of commit 03f988c, which holds all of these but the slew round,
+with the Vt recovery at the end of the ECO (`runs/r27-release.rst`). It
+ended `SIGNOFF FAIL snaefell_iqc (not signed off): 22 passed; failed:
+routing, drc, lvs, slack, electrical`, with every own script and all 14
+view checks passing. The `--release` run was not made. The table below
+compares it with run 22.
+
+| figure | run 22 (release 1.1) | run 27 | aim of release 1.2 |
+|---|---|---|---|
+| power at TT on the workload | 68.9 mW | 65.9 mW | 66.8 mW at most, met |
+| of which the clock tree and gates | 14.8 mW | 11.9 mW | |
+| routed cells | 60,603 | 60,335 | 59,600 at most, missed |
+| hold buffers, inside one tap (own script) | 681, 238 | 402, 1 | 450 and 40 at most, met |
+| setup at SS, hold at FF | +21.8 ps, +8.5 ps | +15.0 ps, -0.3 ps | +10 and +5 ps at least, hold missed |
+| insertion, skew (own check) | 331.9, 61.1 ps | 324.3, 63.8 ps | 340 and 70 ps at most, met |
+| SLVT share | 12.3% | 3.5% | |
+| slew pins entering the ECO, ECO slew buffers | 48, 24 | 9, 7 | 5 and 10 at most, pins missed |
+| buffers of the repair at global route | 1,319 | 1,352 | half of 1,319, missed |
+| ECO time and peak memory | 2,464 s, 18.6 GB | 3,597 s, 18.4 GB | |
+| sign-off | PASS, 27 passed | FAIL, 22 passed | PASS |
+
+Of every power figure, 10.8 mW is the macro power that the limits assume
+for static drop, which sign-off adds to the SRAM views' own. The
+instances draw 55.1 mW in run 27 (58.1 mW in run 22), of which the SRAMs
+take 29.9 mW, the clock tree 9.7 mW, the clock gates 2.2 mW, the repair
+buffers 4.0 mW and the units' own registers and logic 9.2 mW
+(`runs/r27-release.rst`, Section 3). No flow change reaches the SRAMs'
+share: their views charge every clock edge, accessed or not.
+
+Run 27 failed for three reasons (`runs/r27-release.rst`, Section 2):
+
+- The Vt recovery wrote the database after the ECO's extraction, which
+  drops the router's patches: routing, drc and lvs fail on the lost
+  patches. Commit 93c1753 moves the recovery before any extraction.
+- The ECO left 15 SE pins of port 5's read-gate clones at up to 337.1 ps,
+  on a net that its own repair built and judged by pin load. Commit
+  4e8baa9 adds a slew round after the ECO.
+- A scan input's hold path misses by 0.3 ps at FF, because sign-off counts
+  input delays from the earliest port register's clock arrival, about
+  8 ps before the mean that the flow's constraints use. It is not mended.
+
+Run 32 continues run 27's build from the ECO with commit 93c1753; it had
+not ended when this was written, and a clean uninterrupted run of that
+commit did not fit in the session. The cell aim was missed in the release
+flow and in three further attempts (runs 29 to 31): wider scan flops
+overlap in the slice columns, a margin at the tree moves the buffers
+there, and a 15% margin at global route left 59,857 cells there (462 fewer
+than run 27) but was not carried to sign-off. What limits it is that the
+372 read-data and write-data registers that drive about 90 um are slice
+flops of fixed size, so every such net is buffered.
+
 ## Release 1.1
 
 Release 1.1 is run 22: commit 2279ad3, built by one uninterrupted
@@ -109,6 +187,22 @@ build/flow/views.
 
 ## Open items
 
+- **Release 1.2 is not signed off**: run 27 failed five checks, two of
+  whose causes are mended in the flow and not yet run through sign-off,
+  and the scan-input hold miss is not mended (Release 1.2 above,
+  `signoff/pending`).
+- The cell aim of release 1.2 (59,600) is missed: 60,335 in run 27
+  (`runs/r29-buffers.rst`).
+- The ECO still peaks at 18.4 GB, above detailed route. Its router runs
+  on top of the timer, two SPEF networks and the resizer, about 3.8 GB
+  that the route stage does not hold (`runs/r28-grt-study.rst`,
+  Section 4). A route in a session of its own has not been tried.
+- The Vt recovery runs one incremental timing update for each candidate
+  (714 s in run 27), and its check after each swap covers the cell's own
+  pins and the drivers of its inputs only; the figures after all swaps
+  come from the extraction read again.
+- `flow/eco_slew.tcl` repeats the ECO's slew-buffer and route-retry code,
+  because changing `flow/eco.tcl` reruns the ECO stage.
 - **Slew into the ECO** (run 22, commit 2279ad3): the routed database
   still reads 48 slew pins at the ECO's start (up to 625 ps), on nets that
   the repair at global route buffered by their estimated length and that
@@ -124,7 +218,8 @@ build/flow/views.
   route did not stop on it. It passes on a stand-in router that prints the
   message of the router's source (`tests/cases/eco_route_retry.tcl`, run
   after `make place`), which is not the router itself.
-- **Hold buffers on shift paths inside one tap**: 50 same-leaf and 188
+- **Hold buffers on shift paths inside one tap** (release 1.1; in release
+  1.2's flow 1 of 402 in run 27): 50 same-leaf and 188
   same-tap buffers of run 22's 681. The three read keep about 12 ps of hold
   at FF without their buffer; the flow's hold margins (10 and 15 ps on
   estimated parasitics) put them in. A shift-path margin of its own, or
@@ -180,16 +275,17 @@ checkout on 8 threads takes a time that depends on the machine: about two
 hours in runs 17 and 19, and 3 h 50 min in run 22 (global route and repair
 54 minutes, detailed route 62, ECO 41, sign-off 31), with a peak of
 18.6 GB in the ECO's route and 14.8 GB in detailed route
-(`runs/r22-release.rst`).
+(`runs/r22-release.rst`). Run 27 took 4 h 28 min, with stage trials
+sharing the cores during its detailed route (`runs/r27-release.rst`).
 
 | command | what it does |
 |---|---|
 | `make ci` | model tests; signoff's lock, design, bench, coverage and mutants checks; beside them the flow through global placement with its gates, the own floorplan and scan checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement, scan stitching and repair |
 | `make checks` | the own floorplan and scan checks on the placed database |
-| `make cts`, `grt`, `route`, `eco`, `finish` | trunk, quadrant clock tree and repair; global route and repair at global route; detailed route; extraction in a session of its own and the timing ECO with incremental routing; fill, DEF, GDS, netlist and picture |
+| `make cts`, `grt`, `route`, `eco`, `finish` | trunk, quadrant clock tree and repair; global route and two repairs at global route; detailed route; extraction in a session of its own and the timing ECO with incremental routing; the Vt recovery and slew round (`flow/eco_slew.tcl`), fill, DEF, GDS, netlist and picture |
 | `make views` | GDS, abstract LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF, functional and shift SDC and slice sites in build/flow/views, then one check of each view: LEF pins against the database, model arcs, netlist, sites, SPEF, SDC, GDS, and the model's port slacks against flat timing at SS (setup) and FF (hold) |
-| `make signoff` | the whole flow to GDS, the own checks on the final block (utilization, SLVT share, pins, macros, layers, chains, clock insertion and skew, slice sites, scan shift and four-state reset simulations), the views, and the whole `signoff run`; it fails if any of them fails. `SIGNOFF_FLAGS=--record` records the figures in runs/signoff.csv |
+| `make signoff` | the whole flow to GDS, the own checks on the final block (utilization, SLVT share, pins, macros, layers, chains, clock insertion and skew, slice sites, scan shift and four-state reset simulations), the views, and the whole `signoff run`; it fails if any of them fails. `SIGNOFF_FLAGS=--record` records the figures in runs/signoff.csv. It then writes the power by unit and group to build/flow/reports/power_breakdown.rst |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants against the RTL, one miter each, undecided ones reported as such |
 | `python3 model/make_cases.py` | regenerates the bench vectors in tests/cases |
 | `python3 -m pytest -q model` | the model's own tests |

@@ -169,3 +169,5 @@ macros                     10       28.599         0.047       1.289    29.935  
 
 ``signoff run --release`` was not run on this build. The views were built
 and checked, but from a database that fails sign-off.
+
+The final layout of run 27 is ``r27-final.png``.

@@ -270,7 +270,7 @@ the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 ## Use
 
 The test command is `make ci`, which `bash .ci/run` calls after checking
-the tools (427 s under `env -i` with an empty HOME, at commit d5b70d7, while run 22 was in sign-off). A whole `make signoff` from a clean
+the tools (passed under `env -i` with an empty HOME at commit 0821847 in under 9 minutes, while run 32 was in its ECO). A whole `make signoff` from a clean
 checkout on 8 threads takes a time that depends on the machine: about two
 hours in runs 17 and 19, and 3 h 50 min in run 22 (global route and repair
 54 minutes, detailed route 62, ECO 41, sign-off 31), with a peak of

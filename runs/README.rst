@@ -358,17 +358,22 @@ iterations the run 9 placement routes globally with no overflow
        337.1 ps, and a scan_in hold path misses by 0.3 ps
    * - 32
      - ``make signoff`` continued in a copy of run 27's build folder with
-       commit 93c1753, from the ECO on
-     - running when this table was written
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - a first pass with commit 4e8baa9 stopped in the new slew round's
-       detailed route on run 27's lost patches (checkConnectivity break,
-       then a segmentation fault); with 93c1753 the ECO runs again
+       commit 93c1753, from the ECO on (``r27-release.rst``, Section 4)
+     - ECO, Vt recovery and slew round, finish, own checks; ``signoff run
+       --only slack,electrical,lvs``
+     - +15.0
+     - 0.0
+     - -0.3 (FF)
+     - 0
+     - 60,336
+     - not recorded
+     - the ECO repeats run 27's; the slew round buffers 26 pins and leaves
+       none, with no lost patch: lvs and electrical pass, slack fails on
+       the same scan_in hold path; routing and drc not run, and the whole
+       sign-off run had not ended when this table was written. A first
+       pass with commit 4e8baa9 had stopped in the slew round's route on
+       run 27's lost patches (checkConnectivity break, then a
+       segmentation fault)
    * - 28
      - first half of the global-route stage, working copy, on run 22's tree
        database (``r28-grt-study.rst``)

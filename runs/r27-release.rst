@@ -164,10 +164,39 @@ repair buffers           8101        1.330         2.623       0.025     3.979  
 macros                     10       28.599         0.047       1.289    29.935   54.4%
 =====================  ======  ===========  ============  ==========  ========  ======
 
-4 Not run
+4 Run 32
+========
+
+Run 32 continued ``make signoff`` in a copy of run 27's build folder with
+commit 93c1753, whose only flow changes against 03f988c are the Vt
+recovery's move and the slew round after the ECO. Every stage up to
+detailed route kept run 27's results, since their inputs are unchanged.
+The ECO ran again and matched run 27's to the digit (end +19.6 ps,
++8.1 ps, 15 slew pins). The post-ECO stage then swapped 5,858 cells
+(SLVT 13.2% to 3.5%, setup +19.6 to +15.0 ps), buffered the 26 load pins
+within 10% of the limit with one ``BUFx12f``, routed the 2 nets again with
+no violation and no checkConnectivity break, and ended at +15.0 ps,
++8.1 ps and 0 slew pins. Every own check passed on its final database
+(60,336 cells, insertion 324.3 ps, skew 63.8 ps). ``signoff run --only
+slack,electrical,lvs`` on it read:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 361 s
+   PASS  electrical   13 of 13 items passed, 553 s
+   FAIL  slack        34 of 36 items passed, 555 s
+         fail hold/func/FF: -0.000271 ns (at least 0), scan_in[3] to u_input.write_data_reg[204]/SI
+
+So the lost patches and the slew pins are mended, and the hold miss of
+Section 2.3 stands. Routing and drc were not run on run 32, and its whole
+sign-off run had not ended when this record was written. Run 32 is not a
+clean run: its stages before the ECO are run 27's.
+
+5 Not run
 =========
 
-``signoff run --release`` was not run on this build. The views were built
-and checked, but from a database that fails sign-off.
+``signoff run --release`` was not run on either build, since both fail
+sign-off. Run 27's views were built and checked, but from a database that
+fails sign-off.
 
 The final layout of run 27 is ``r27-final.png``.

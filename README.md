@@ -144,9 +144,13 @@ Run 27 failed for three reasons (`runs/r27-release.rst`, Section 2):
   input delays from the earliest port register's clock arrival, about
   8 ps before the mean that the flow's constraints use. It is not mended.
 
-Run 32 continues run 27's build from the ECO with commit 93c1753; it had
-not ended when this was written, and a clean uninterrupted run of that
-commit did not fit in the session. The cell aim was missed in the release
+Run 32 continued run 27's build from the ECO with commit 93c1753
+(`runs/r27-release.rst`, Section 4). Its slew round left no slew pin and
+no lost patch, and `signoff run --only slack,electrical,lvs` on it passed
+lvs and electrical and failed slack on the same 0.3 ps hold miss; routing
+and drc were not run on it, and its whole sign-off run had not ended when
+this was written. A clean uninterrupted run of that commit did not fit in
+the session. The cell aim was missed in the release
 flow and in three further attempts (runs 29 to 31): wider scan flops
 overlap in the slice columns, a margin at the tree moves the buffers
 there, and a 15% margin at global route left 59,857 cells there (462 fewer
@@ -187,9 +191,10 @@ build/flow/views.
 
 ## Open items
 
-- **Release 1.2 is not signed off**: run 27 failed five checks, two of
-  whose causes are mended in the flow and not yet run through sign-off,
-  and the scan-input hold miss is not mended (Release 1.2 above,
+- **Release 1.2 is not signed off**: run 27 failed five checks. Run 32
+  shows the lost patches and the slew pins mended (lvs and electrical
+  pass), but routing and drc have not been run on the mended flow, and the
+  scan-input hold miss (-0.3 ps at FF) is not mended (Release 1.2 above,
   `signoff/pending`).
 - The cell aim of release 1.2 (59,600) is missed: 60,335 in run 27
   (`runs/r29-buffers.rst`).

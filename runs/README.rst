@@ -359,18 +359,17 @@ iterations the run 9 placement routes globally with no overflow
    * - 32
      - ``make signoff`` continued in a copy of run 27's build folder with
        commit 93c1753, from the ECO on (``r27-release.rst``, Section 4)
-     - ECO, Vt recovery and slew round, finish, own checks; ``signoff run
-       --only slack,electrical,lvs``
+     - ECO, Vt recovery and slew round, own checks, views, whole sign-off
+       run
      - +15.0
      - 0.0
      - -0.3 (FF)
      - 0
      - 60,336
-     - not recorded
+     - 9,828
      - the ECO repeats run 27's; the slew round buffers 26 pins and leaves
-       none, with no lost patch: lvs and electrical pass, slack fails on
-       the same scan_in hold path; routing and drc not run, and the whole
-       sign-off run had not ended when this table was written. A first
+       none, with no lost patch: SIGNOFF FAIL, 26 passed, only slack
+       failing on the same scan_in hold path. A first
        pass with commit 4e8baa9 had stopped in the slew round's route on
        run 27's lost patches (checkConnectivity break, then a
        segmentation fault)

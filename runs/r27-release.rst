@@ -188,9 +188,11 @@ slack,electrical,lvs`` on it read:
          fail hold/func/FF: -0.000271 ns (at least 0), scan_in[3] to u_input.write_data_reg[204]/SI
 
 So the lost patches and the slew pins are mended, and the hold miss of
-Section 2.3 stands. Routing and drc were not run on run 32, and its whole
-sign-off run had not ended when this record was written. Run 32 is not a
-clean run: its stages before the ECO are run 27's.
+Section 2.3 stands. The whole sign-off run of ``make signoff`` then ended
+at 23:35 UTC ``SIGNOFF FAIL snaefell_iqc (not signed off): 26 passed;
+failed: slack``, routing and drc included, at 65.9 mW, 60,336 cells and
+9,827.8 um2. Run 32 is not a clean run: its stages before the ECO are run
+27's.
 
 5 Not run
 =========

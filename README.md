@@ -146,11 +146,11 @@ Run 27 failed for three reasons (`runs/r27-release.rst`, Section 2):
 
 Run 32 continued run 27's build from the ECO with commit 93c1753
 (`runs/r27-release.rst`, Section 4). Its slew round left no slew pin and
-no lost patch, and `signoff run --only slack,electrical,lvs` on it passed
-lvs and electrical and failed slack on the same 0.3 ps hold miss; routing
-and drc were not run on it, and its whole sign-off run had not ended when
-this was written. A clean uninterrupted run of that commit did not fit in
-the session. The cell aim was missed in the release
+no lost patch, and its whole sign-off run ended `SIGNOFF FAIL
+snaefell_iqc (not signed off): 26 passed; failed: slack`, on the same
+0.3 ps hold miss, with 65.9 mW, 60,336 cells, 9,827.8 um2 and every own
+check passing. A clean uninterrupted run of that commit did not fit in the
+session. The cell aim was missed in the release
 flow and in three further attempts (runs 29 to 31): wider scan flops
 overlap in the slice columns, a margin at the tree moves the buffers
 there, and a 15% margin at global route left 59,857 cells there (462 fewer
@@ -192,10 +192,9 @@ build/flow/views.
 ## Open items
 
 - **Release 1.2 is not signed off**: run 27 failed five checks. Run 32
-  shows the lost patches and the slew pins mended (lvs and electrical
-  pass), but routing and drc have not been run on the mended flow, and the
-  scan-input hold miss (-0.3 ps at FF) is not mended (Release 1.2 above,
-  `signoff/pending`).
+  (run 27's build continued from the ECO with the mended flow) fails only
+  slack, on the scan-input hold miss of -0.3 ps at FF, which is not
+  mended (Release 1.2 above, `signoff/pending`).
 - The cell aim of release 1.2 (59,600) is missed: 60,335 in run 27
   (`runs/r29-buffers.rst`).
 - The ECO still peaks at 18.4 GB, above detailed route. Its router runs

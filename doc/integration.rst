@@ -218,7 +218,7 @@ with the same exception.
 =======
 
 The figures of this section are those of release 1.1 (run 22). Release
-1.2's closing attempt (run 27) read 65.9 mW and 1.48% of drop, but failed
+1.2's closing attempt (run 27, commit 03f988c) read 65.9 mW and 1.48% of drop, but failed
 sign-off, so its views are not released.
 
 ``VDD`` and ``VSS`` are pins on M9 only, where the block's mesh runs

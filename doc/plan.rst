@@ -409,8 +409,9 @@ above stay those of the signed-off release 1.1.
 
 No target of the specification is open in run 22: sign-off passes with an
 empty pending list, and every own check passes. The flow of release 1.2 is
-not signed off: run 27's five failures stand in ``signoff/pending``, two of
-them with causes mended but not yet run through sign-off. What stays open is listed
+not signed off. Run 27 (commit 03f988c) failed five checks, and run 32
+(run 27's build continued from the ECO with commit 93c1753) fails only
+the scan-input hold path, which stands in ``signoff/pending``. What stays open is listed
 in the README (Open items): the size above the specification's estimate of
 47,000 placed cells, five surviving mutants that are neither killed nor
 proved, hold buffers on shift paths inside one clock tap that the flow's
@@ -454,5 +455,5 @@ The routed block of run 22 (commit 2279ad3) holds 60,603 cells (tie cells, clock
 hold and repair buffers and gate clones included), 29% above the
 specification's estimate of 47,000. Run 12 held 63,350; the chains restitched by clock
 branch took about 4,200 hold buffers out (``runs/r14-closure.rst``).
-Run 27, with release 1.2's flow, holds 60,335: 279 fewer hold buffers and
+Run 27 (commit 03f988c), with release 1.2's flow, holds 60,335: 279 fewer hold buffers and
 a few more repair buffers than run 22 (``runs/r27-release.rst``).

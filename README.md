@@ -110,7 +110,7 @@ routing, drc, lvs, slack, electrical`, with every own script and all 14
 view checks passing. The `--release` run was not made. The table below
 compares it with run 22.
 
-| figure | run 22 (release 1.1) | run 27 | aim of release 1.2 |
+| figure | run 22 (commit 2279ad3, release 1.1) | run 27 (commit 03f988c) | aim of release 1.2 |
 |---|---|---|---|
 | power at TT on the workload | 68.9 mW | 65.9 mW | 66.8 mW at most, met |
 | of which the clock tree and gates | 14.8 mW | 11.9 mW | |
@@ -126,7 +126,7 @@ compares it with run 22.
 
 Of every power figure, 10.8 mW is the macro power that the limits assume
 for static drop, which sign-off adds to the SRAM views' own. The
-instances draw 55.1 mW in run 27 (58.1 mW in run 22), of which the SRAMs
+instances draw 55.1 mW in run 27 (58.1 mW in run 22, commit 2279ad3), of which the SRAMs
 take 29.9 mW, the clock tree 9.7 mW, the clock gates 2.2 mW, the repair
 buffers 4.0 mW and the units' own registers and logic 9.2 mW
 (`runs/r27-release.rst`, Section 3). No flow change reaches the SRAMs'
@@ -195,14 +195,14 @@ build/flow/views.
   (run 27's build continued from the ECO with the mended flow) fails only
   slack, on the scan-input hold miss of -0.3 ps at FF, which is not
   mended (Release 1.2 above, `signoff/pending`).
-- The cell aim of release 1.2 (59,600) is missed: 60,335 in run 27
+- The cell aim of release 1.2 (59,600) is missed: 60,335 in run 27 (commit 03f988c)
   (`runs/r29-buffers.rst`).
 - The ECO still peaks at 18.4 GB, above detailed route. Its router runs
   on top of the timer, two SPEF networks and the resizer, about 3.8 GB
   that the route stage does not hold (`runs/r28-grt-study.rst`,
   Section 4). A route in a session of its own has not been tried.
 - The Vt recovery runs one incremental timing update for each candidate
-  (714 s in run 27), and its check after each swap covers the cell's own
+  (714 s in run 27, commit 03f988c), and its check after each swap covers the cell's own
   pins and the drivers of its inputs only; the figures after all swaps
   come from the extraction read again.
 - `flow/eco_slew.tcl` repeats the ECO's slew-buffer and route-retry code,
@@ -223,7 +223,7 @@ build/flow/views.
   message of the router's source (`tests/cases/eco_route_retry.tcl`, run
   after `make place`), which is not the router itself.
 - **Hold buffers on shift paths inside one tap** (release 1.1; in release
-  1.2's flow 1 of 402 in run 27): 50 same-leaf and 188
+  1.2's flow 1 of 402 in run 27, commit 03f988c): 50 same-leaf and 188
   same-tap buffers of run 22's 681. The three read keep about 12 ps of hold
   at FF without their buffer; the flow's hold margins (10 and 15 ps on
   estimated parasitics) put them in. A shift-path margin of its own, or
@@ -279,7 +279,7 @@ checkout on 8 threads takes a time that depends on the machine: about two
 hours in runs 17 and 19, and 3 h 50 min in run 22 (global route and repair
 54 minutes, detailed route 62, ECO 41, sign-off 31), with a peak of
 18.6 GB in the ECO's route and 14.8 GB in detailed route
-(`runs/r22-release.rst`). Run 27 took 4 h 28 min, with stage trials
+(`runs/r22-release.rst`). Run 27 (commit 03f988c) took 4 h 28 min, with stage trials
 sharing the cores during its detailed route (`runs/r27-release.rst`).
 
 | command | what it does |

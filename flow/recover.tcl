@@ -221,7 +221,13 @@ proc recover_vt {spef setup_margin_ps {hold_margin_ps 8}} {
   if {[dict get $after setup_ps] < min($setup_margin_ps, $setup_ps)
       || [dict get $after hold_ps] < min($hold_margin_ps, [dict get $before hold_ps])
       || [dict get $after slew] > [dict get $before slew] || [dict get $after cap] > [dict get $before cap]} {
-    utl::error FLW 93 "Vt recovery: the block is worse after the swaps with the SPEF read again"
+    # Every swap is undone before the error, so that a caller that goes on
+    # holds the block as it was.
+    dict for {name entry} $swapped {
+      lassign $entry cell from
+      replace_cell $cell $from
+    }
+    utl::error FLW 93 "Vt recovery: the block is worse after the swaps with the SPEF read again, every swap undone"
   }
   return [dict size $swapped]
 }

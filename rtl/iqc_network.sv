@@ -24,7 +24,7 @@ module iqc_network
 
   localparam int PRODUCT_W = WIN_W + COEF_W + 1;
   localparam int TAP_W     = $clog2(MIRROR_TAPS + 1);
-  localparam int STAGES    = 5;
+  localparam int STAGES    = NETWORK_STAGES;
 
   // Slot as it moves through multiply (1, 2), sum (3, 4) and rounding (5)
   typedef struct packed {

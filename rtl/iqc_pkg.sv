@@ -254,4 +254,10 @@ package iqc_pkg;
   // --------------------------------------------------------------------------
   localparam int OUT_DEPTH    = 32;
 
+  // --------------------------------------------------------------------------
+  // Network pipeline
+  // --------------------------------------------------------------------------
+  // Multiply (2), sum (2) and rounding (1), from the slot to the output beat
+  localparam int NETWORK_STAGES = 5;
+
 endpackage

@@ -512,10 +512,13 @@ module iqc_scheduler
   // --------------------------------------------------------------------------
   // Credits and packet hand-off
   // --------------------------------------------------------------------------
-  logic hand_off;
+  logic       hand_off;
+  logic [5:0] credit_next;
 
-  assign hand_off = (state == PACKET_WAIT) & network_idle & (quiet >= 4'd10) &
-                    (credit_used <= 6'(OUT_DEPTH - PACKET_BEATS));
+  assign hand_off    = (state == PACKET_WAIT) & network_idle & (quiet >= 4'd10) &
+                       (credit_used <= 6'(OUT_DEPTH - PACKET_BEATS));
+  assign credit_next = credit_used + 6'(emit & needs_credit) + (hand_off ? 6'(PACKET_BEATS) : 6'd0) -
+                       6'(credit_return);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -523,8 +526,7 @@ module iqc_scheduler
       quiet       <= '0;
     end
     else begin
-      credit_used <= credit_used + 6'(emit & needs_credit) + (hand_off ? 6'(PACKET_BEATS) : 6'd0) -
-                     6'(credit_return);
+      credit_used <= credit_next;
       if (emit) begin
         quiet <= '0;
       end
@@ -553,40 +555,70 @@ module iqc_scheduler
   // Backlog
   // --------------------------------------------------------------------------
   // backlog bounds the cycles until the sequencer can issue a new job's
-  // first step. A symbol accepted now completes 4095 cycles later at the
-  // earliest and must issue its first slot, or a pair its first late step,
-  // at that edge. Its first beat therefore waits for backlog <= 4096, or
-  // <= 4096 - PAIR_START for a pair, which fills first. A job adds its steps
-  // when it completes (4096 for data and A, every slot and pass start for a
-  // pair), plus its own start unless the sequencer already waits on it. A
-  // packet adds the step pipeline (10), the network drain (16), execution
-  // (16) and the hand-offs. Cycles with a step held for a credit do not
-  // count. Data and pair jobs add no drain, because the network queues
-  // later slots and requests behind earlier ones.
+  // first step. A job adds its steps when it completes (4096 for data and
+  // A, every slot and pass start for a pair), plus its own start unless the
+  // sequencer already waits on it. A packet adds the step pipeline (10), the
+  // network drain (16), execution (16) and the hand-offs. Cycles with a step
+  // held for a credit do not count. Data and pair jobs add no drain, because
+  // the network queues later slots and requests behind earlier ones.
+  //
+  // queued counts the output beats that wait ahead of a step issued now. A
+  // step issued at one edge holds its credit for CREDIT_LOOP edges when
+  // m_axis_tready stays high: the seven step stages to the window outputs,
+  // the slot register, the network stages, the m_axis register and the
+  // credit register. Credits held beyond that are beats queued in the
+  // output FIFO by an earlier output stall. The output takes one beat a
+  // cycle, so while the sequencer issues one a cycle the queue stays, and
+  // it drains one beat for each cycle the sequencer does not issue.
+  //
+  // work_ahead = backlog + queued, both as they stand after this edge, is
+  // the work ahead of a new symbol. A symbol accepted now completes 4095
+  // cycles later at the earliest and must issue its first slot, or a pair
+  // its first late step, at that edge with no beat queued in front of it.
+  // Its first beat therefore waits for work_ahead <= 4096, or
+  // <= 4096 - PAIR_START for a pair, which fills first.
+  localparam int CREDIT_LOOP = 7 + 1 + NETWORK_STAGES + 2;
+
   logic [14:0] backlog;
   logic [14:0] backlog_left;
+  logic [14:0] backlog_next;
+  logic [5:0]  queued_next;
+  logic [14:0] work_ahead;
   logic        primed;
 
   assign primed          = (state == RUN) & wait_step & ~current.complete;
   assign backlog_left    = (backlog == 15'd0) ? 15'd0 : backlog - 15'd1;
-  assign backlog_ok      = backlog <= 15'(TONES);
-  assign backlog_pair_ok = backlog <= 15'(TONES - PAIR_START);
+  assign backlog_ok      = work_ahead <= 15'(TONES);
+  assign backlog_pair_ok = work_ahead <= 15'(TONES - PAIR_START);
+
+  always_comb begin
+    if (job_complete & job_config) begin
+      backlog_next = backlog_left + 15'(CONFIG_COST);
+    end
+    else if (job_complete & job_pair) begin
+      backlog_next = (primed ? 15'd0 : backlog_left + 15'(PAIR_START)) + 15'(PAIR_COST);
+    end
+    else if (job_complete) begin
+      backlog_next = (primed ? 15'd0 : backlog_left + 15'd1) + 15'(OUTPUT_COST);
+    end
+    else if (~stall) begin
+      backlog_next = backlog_left;
+    end
+    else begin
+      backlog_next = backlog;
+    end
+  end
+
+  assign queued_next = (credit_next > 6'(CREDIT_LOOP)) ? credit_next - 6'(CREDIT_LOOP) : 6'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      backlog <= '0;
+      backlog    <= '0;
+      work_ahead <= '0;
     end
-    else if (job_complete & job_config) begin
-      backlog <= backlog_left + 15'(CONFIG_COST);
-    end
-    else if (job_complete & job_pair) begin
-      backlog <= (primed ? 15'd0 : backlog_left + 15'(PAIR_START)) + 15'(PAIR_COST);
-    end
-    else if (job_complete) begin
-      backlog <= (primed ? 15'd0 : backlog_left + 15'd1) + 15'(OUTPUT_COST);
-    end
-    else if (~stall) begin
-      backlog <= backlog_left;
+    else begin
+      backlog    <= backlog_next;
+      work_ahead <= backlog_next + 15'(queued_next);
     end
   end
 

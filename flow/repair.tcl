@@ -52,14 +52,29 @@ proc tap_shift_pins {} {
   return $pins
 }
 
-# Hold repair in two passes: every path but the shift paths below one tap
-# to margin, then those as well to shift_hold_margin. The exception lives
-# only between the passes and never leaves this procedure: every hold path
-# is timed and repaired.
+# Input port paths take a hold margin of their own. Their input delay counts
+# from the register nearest the mean clock arrival, and sign-off, with one
+# corner loaded, picks another: run 27's took u_input.config_words_reg[239]
+# at 178.6 ps at FF, about 8 ps ahead of the flow's, and scan_in[3] missed
+# hold by 0.3 ps after the ECO had left it 8.1 ps (runs/r27-release.rst).
+set port_hold_margin 20
+
+# Hold repair in three passes: the input port paths to port_hold_margin,
+# every path but the shift paths below one tap to margin, then those as
+# well to shift_hold_margin. The exceptions live only between the passes
+# and never leave this procedure: every hold path is timed and repaired.
 proc repair_hold {margin} {
   set pins [tap_shift_pins]
   puts "REPAIR: [llength $pins] shift paths below one tap take a hold margin of $::shift_hold_margin ps, the rest $margin ps"
   set_dont_use $::slvt_cells
+
+  # Input port paths first
+  set launch [concat [all_registers] [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram7_*"]]
+  set_false_path -hold -from $launch
+  repair_timing -hold -hold_margin [expr {max($margin, $::port_hold_margin)}] \
+    -max_utilization $::repair_max_util
+  unset_path_exceptions -hold -from $launch
+
   if {[llength $pins]} {
     set_false_path -hold -to $pins
   }

@@ -38,11 +38,11 @@ The first review found the thirteen faults below.
        the model.
    * - DR-2
      - high
-     - Feeding conj(E) in place of the coefficient gives the conjugate of the
+     - Feeding conj(e) in place of the coefficient gives the conjugate of the
        gradient, so the imaginary part of a tap error grows until it
        saturates.
-     - The gradient pass conjugates each product, so G = sum of
-       E conj(W).
+     - The gradient pass conjugates each product, which gives G_j as the
+       Snaefell-IQC interface defines it (Section 5.4).
      - Model convergence test; bench run ``calibration``.
    * - DR-3
      - high

@@ -10,9 +10,9 @@ Snaefell-IQC is delivered as a hard block, built flat in ASAP7, with one
 clock, one synchronous reset, an AXI4-Stream input on the west edge that
 abuts the FFT, an AXI4-Stream output on the east edge that crosses a channel
 to the equalizer, and eight scan chains on the south edge. The SoC carries
-two instances, each serving two of its four receive chains. Every input is
-captured in a register and every output is driven by a register, so every
-port path ends or starts at one flop inside the block.
+two instances, each serving two of its four receive chains. Every output is
+driven by a register. Most inputs go straight into a register, and the four
+that reach logic first are named in Section 4.
 
 The ports and their protocol are specified in the Snaefell-IQC interface
 document. The block specification gives the budgets, the floorplan and the
@@ -161,11 +161,12 @@ the pin than that cell gives will see a longer trunk delay than the model.
 
 The budgets count from the clock at the block's registers, taken at the
 register nearest the mean arrival of the tree, in both the block's SDC and
-the SoC. The input stream abuts the FFT, whose output registers may use
-380 ps of the cycle. The output stream crosses the channel to the
-equalizer, which may use 470 ps. After 28 ps of setup uncertainty, the block
-keeps 941 - 380 - 28 = 533 ps from an input pin to its first register and
-941 - 470 - 28 = 443 ps from its last register to an output pin.
+the SoC. The specification gives every input an input delay of 380 ps and
+every output an output delay of 470 ps. The input stream abuts the FFT, and
+the output stream and ``m_axis_tready`` cross the channel to the equalizer.
+After 28 ps of setup uncertainty, the block keeps 941 - 380 - 28 = 533 ps
+from an input pin to its first register and 941 - 470 - 28 = 443 ps from
+its last register to an output pin.
 
 .. list-table::
    :header-rows: 1
@@ -174,11 +175,11 @@ keeps 941 - 380 - 28 = 533 ps from an input pin to its first register and
      - budget outside the block
      - minimum delay outside
      - driver and load in the block's SDC
-   * - ``s_axis_*``, ``rst_n``, ``m_axis_tready`` (FFT abutment)
+   * - every input in functional mode (the specification's input delay)
      - 380 ps after the clock at the registers
      - 0 ps
      - ``BUFx4_ASAP7_75t_R``
-   * - ``m_axis_*`` outputs (channel to the equalizer)
+   * - every output in functional mode (the specification's output delay)
      - 470 ps before the next clock at the registers
      - 0 ps
      - 10 fF
@@ -191,8 +192,32 @@ In the SoC, with the Liberty views, the clock at the block's registers is
 the clock at the ``clk`` pin plus the mean insertion delay of Section 3, so
 an input arriving 380 ps after that point meets the block's budget. The setup
 uncertainty is 28 ps and the hold uncertainty 8 ps. Delays carry 5% OCV,
-and the SRAM delays 10%. The worst port slacks of run 22 are given
-below, from flat timing of the view netlist with its SPEF
+and the SRAM delays 10%.
+
+``s_axis_tdata`` and ``s_axis_tuser`` go straight into the port register,
+and each ``scan_in`` reaches the first flop of its chain through one buffer.
+The other inputs, ``clk`` aside, reach logic before their first register, as
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - logic before the first register
+   * - ``s_axis_tvalid``
+     - the hold multiplexer of the port register
+   * - ``m_axis_tready``
+     - the output FIFO and the load of the output register, as an
+       AXI4-Stream master with a registered output must
+   * - ``rst_n``
+     - the synchronous reset logic of most units, the next state of
+       ``s_axis_tready`` and ``m_axis_tvalid`` included
+   * - ``scan_en``
+     - the scan enable of every flop, the test enable of every clock gate
+       and the chip enable of every SRAM
+
+The worst port slacks of run 22 are given below, from flat timing of the
+view netlist with its SPEF
 (``build/flow/reports/views_correlation_<corner>.txt``).
 
 .. list-table::
@@ -306,9 +331,9 @@ functional mode.
 ===========
 
 The ASAP7 SRAM Liberty is typical only, so every corner reads the same
-SRAM timing and power, derated by 10%. Every port is registered, so no
-port arc passes through an SRAM, but the figures below rest on the typical
-models and are estimates at SS and FF:
+SRAM timing and power, derated by 10%. No port arc passes through an SRAM,
+but the figures below rest on the typical models and are estimates at SS
+and FF:
 
 - the setup and hold slack of the SRAM paths inside the block,
 - the latest insertion delay and the skew where an SRAM clock pin is the

@@ -18,8 +18,12 @@ Section 5 gives the same output beats, bit for bit.
 1 Ports
 =======
 
-The block has one clock and one synchronous reset. Every input is captured
-in a register, and every output is driven by a register.
+The block has one clock and one synchronous reset. Every output is driven
+by a register. ``s_axis_tdata`` and ``s_axis_tuser`` go straight into a
+register, and each ``scan_in`` reaches the first flop of its chain
+through one buffer. ``s_axis_tvalid``, ``m_axis_tready``, ``rst_n`` and
+``scan_en`` reach logic before their first register (integration notes,
+Section 4).
 
 .. list-table::
    :header-rows: 1
@@ -175,18 +179,26 @@ of each reply, and ``m_axis_tuser[1]`` carries the job's chain.
 
 The block accepts and delivers one tone per cycle, 1.0625 Gtones/s at
 941 ps, against the 0.60 Gtones/s that two 320 MHz chains need. A stream of
-data symbols with no backpressure runs without a gap.
+data symbols with no backpressure runs without a gap unless three symbols in
+a row are on one chain. The third symbol's first beat then waits for the
+buffer of the first, so ``s_axis_tready`` is low for one cycle and the
+output has a matching one-cycle gap before that symbol's first tone. On one
+chain alone this happens in every second symbol from the third on
+(1.0626 Gtones/s, within the specification's 1.06 Gtones/s).
 
 The latency of a symbol is counted from the edge that accepts its last tone
-to the edge that transfers its first output beat. With ``m_axis_tready``
-held high it is at most 17 cycles for every symbol, training symbols
-included (for B, up to its first pair-error tone). To hold that limit the
-input holds the first beats of a symbol in its input registers until the jobs
-ahead of it can finish their issue before its last tone arrives. ``s_axis_tready`` is
-therefore low for a while after a pair job starts, and before a symbol that
-follows a configuration packet. A pair job holds both buffers of its chain,
-and takes at most 8704 network cycles. When the two chains alternate the
-input stalls for about one symbol per pair, and on one chain alone for two.
+to the edge that transfers its first output beat. When ``m_axis_tready`` is
+high at every edge from the one that accepts a symbol's first beat to the
+one that transfers its first output beat, the latency is at most 17 cycles,
+training symbols included (for B, up to its first pair-error tone). To hold
+that limit the input holds the first beats of a symbol in its input
+registers until the work ahead of it, including the beats queued for the
+output, can finish before its last tone arrives. ``s_axis_tready`` can
+therefore be low for a while after a pair job starts, after the output has
+been held, and before a symbol that follows a configuration packet. A pair
+job holds both buffers of its chain, and takes at most 8704 network cycles.
+When the two chains alternate the input stalls for about one symbol per
+pair, and on one chain alone for two.
 
 5 Arithmetic
 ============
@@ -402,7 +414,9 @@ requests meet on one resource.
        lost or overwritten
    * - output held off during a symbol or a pair
      - the network stops issuing tones, results are unchanged, and the input
-       stalls once the buffers are full
+       stalls by the rule of Section 4 (with the output held from the start
+       of a stream of data symbols, after two symbols and the first two
+       beats of a third, whatever the chains)
    * - output held off during a reply
      - the reply waits, and later jobs stay behind it
    * - reset during traffic
@@ -414,14 +428,16 @@ requests meet on one resource.
 ``rst_n`` is sampled at each rising edge of ``clk``. The first edge that
 samples it low starts the reset, and a beat transferred on either port at
 that edge is discarded. From that edge on, while ``rst_n`` is low,
-``s_axis_tready`` and ``m_axis_tvalid`` are low, and every job in the block,
-its output included, is dropped. After ``rst_n`` is sampled high the block
-clears the taps of both chains, which takes 64 cycles, and
-``s_axis_tready`` stays low until the clear is done. The first beat
-offered after that is accepted normally. The registers take their reset
-values and the counters return to zero. The symbol buffers are not cleared,
-but nothing that was in them before the reset is output. The taps then carry
-over between bursts until the next reset.
+``s_axis_tready`` and ``m_axis_tvalid`` are low. The reset drops every job
+in the block, its output included, and a waiting training symbol A, so a B
+after the reset is unpaired. After ``rst_n`` is sampled high the block
+clears the taps of both chains in 64 cycles with ``s_axis_tready`` low.
+``s_axis_tready`` first rises after the 65th edge that follows the edge that
+first samples ``rst_n`` high, so the first beat is transferred at the 66th
+edge at the earliest. The registers take their reset values and the
+counters return to zero. The symbol buffers are not cleared, but nothing
+that was in them before the reset is output. The taps then carry over
+between bursts until the next reset.
 
 9 Scan
 ======

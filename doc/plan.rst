@@ -57,10 +57,11 @@ pair relation of the first reference document (Section III, equation 16). The
 signal cancels in D, and what is left is the image that the mirror taps must
 remove.
 
-The same network forms the pair error E from D and D'. During the stalled
-symbol a second pass over each group feeds conj(E) to every mirror tap in
-place of its coefficient and conjugates the product, so that each tap
-accumulates its gradient G = sum of E conj(D'). A block LMS with a
+The same network forms the pair error E from D and D', and with it the
+12-bit error e that is kept for the update. During the stalled symbol a
+second pass over each group feeds conj(e) to every mirror tap in place of its
+coefficient and conjugates the product, so that each tap accumulates its
+gradient G_j as the interface defines it in Section 5.4. A block LMS with a
 power-of-two step then updates each group's mirror taps, following the second
 reference document, A novel adaptive technique for digital I/Q imbalance
 compensation in OFDM receivers, Section 3.2. The update is rounded to nearest,
@@ -148,12 +149,13 @@ after its last tone is accepted, and the network transfers the first output
 beat at most 7 cycles later. Any stage added in closure comes out of the
 margin, and the testbench measures the latency of every symbol.
 
-The input holds the first beat of a symbol until the work still ahead of the
-network ends before that symbol's last tone can arrive. The count includes
-every issue cycle, pass start and window preload, the drain of the pipeline,
-packet execution and the coefficient prefetch. There is no global stall. The
-scheduler issues a tone only when the output FIFO has room for it, counting
-the tones in flight.
+The input holds the first beat of a symbol until the work still ahead of it
+ends before that symbol's last tone can arrive. The count includes every
+issue cycle, pass start and window preload, the drain of the pipeline,
+packet execution, the coefficient prefetch and the output beats still
+queued in the output FIFO (credits held beyond the 15-edge credit loop).
+There is no global stall. The scheduler issues a tone only when the output
+FIFO has room for it, counting the tones in flight.
 
 5 Clocks, reset and scan
 ========================
@@ -256,9 +258,12 @@ rule for all ten macros at every edge of every simulation. Address,
 ``ce_in`` and ``we_in`` are hold-fixed as usual.
 
 The port budgets follow from the specification's delays. Inputs have
-941 - 380 - 28 = 533 ps to their first register, less the driver and setup.
-Outputs have 941 - 470 - 28 = 443 ps from their register. Every port
-register is a flop with no logic on the port side.
+941 - 380 - 28 = 533 ps to their first register, less the driver, any logic
+before the register and setup. Outputs have 941 - 470 - 28 = 443 ps from
+their register, and every output is driven by a flop, each ``scan_out``
+through one buffer. ``s_axis_tvalid``, ``m_axis_tready``, ``rst_n`` and
+``scan_en`` reach logic before their first register (integration notes,
+Section 4).
 
 7 Floorplan
 ===========

@@ -220,6 +220,17 @@ def run_backpressure():
     return beats
 
 
+def run_output_hold():
+    rng = np.random.default_rng(1010)
+    beats = []
+    for group in range(0, 64, 16):
+        beats += tap_write(0, group, chain_taps(0, rng, 20))
+        beats += tap_write(1, group + 8, chain_taps(1, rng, 20))
+    for n in range(12):
+        beats += data(rng, n % 2)
+    return beats
+
+
 def run_stalls():
     rng = np.random.default_rng(505)
     theta = 0.02
@@ -368,6 +379,7 @@ RUNS = [
     ("calibration", run_calibration),
     ("config", run_config),
     ("backpressure", run_backpressure),
+    ("output_hold", run_output_hold),
     ("stalls", run_stalls),
     ("framing", run_framing),
     ("edges", run_edges),

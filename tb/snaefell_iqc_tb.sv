@@ -31,6 +31,9 @@ module snaefell_iqc_tb;
   localparam int PAIR_HOLD_MIN      = 80;
   localparam int REPLY_HOLD_CYCLES  = 40;
   localparam int TONE_HOLD_CYCLES   = 30;
+  localparam int OUTPUT_HOLD_AT     = 2000;
+  localparam int OUTPUT_HOLD_CYCLES = 100;
+  localparam int LATENCY_CHECKS_MIN = 10;
 
   localparam int DRAIN_CYCLES       = 1024;
   localparam int IDLE_MAX           = 16384;
@@ -112,6 +115,8 @@ module snaefell_iqc_tb;
   bit          held_at_reset      = 1'b0;
   bit          pulse_reset        = 1'b0;
   bit          throughput         = 1'b0;
+  bit          hold_after_reset   = 1'b0;
+  bit          check_windows      = 1'b0;
 
   beat_queue_t in_beats;
   beat_queue_t out_beats;
@@ -153,6 +158,8 @@ module snaefell_iqc_tb;
   int          stall_mark[$];
   int          stall_total        = 0;
   int          stall_run          = 0;
+  int          ready_mark[$];
+  int          ready_low_total    = 0;
   int          gap_left           = 0;
   int          gap_mode           = 0;
   int          gap_mode_left      = 0;
@@ -169,6 +176,8 @@ module snaefell_iqc_tb;
   int          tone_count         = 0;
   int          first_tone_cycle   = -1;
   int          last_tone_cycle    = 0;
+  int          window_max_latency = -1;
+  int          window_checks      = 0;
 
   // output ready pattern
   int          hold_next          = 0;
@@ -475,6 +484,9 @@ module snaefell_iqc_tb;
       end
       "backpressure": begin
         load_run("backpressure");
+        load_after_reset("output_hold");
+        before_reset = "backpressure";
+        hold_after_reset = 1'b1;
         if (!failed) plan_holds();
       end
       "stalls": begin
@@ -608,6 +620,7 @@ module snaefell_iqc_tb;
       else begin
         stall_run = 0;
       end
+      if (!m_axis_tready) ready_low_total++;
 
       // Watchdogs
       if (in_take || out_take) idle_cycles = 0;
@@ -619,12 +632,13 @@ module snaefell_iqc_tb;
         fail($sformatf("watchdog after %0d cycles (input %0d of %0d, output %0d of %0d)",
                        cycle_limit, accept_index, in_beats.size(), out_index, out_beats.size()));
 
-      // Mid-run reset
-      if (reset_edge && mid_reset && reset_count == 2) start_second_segment();
+      // Reset between segments
+      if (reset_edge && (mid_reset || hold_after_reset) && reset_count == 2)
+        start_second_segment();
       if (mid_reset) control_mid_reset(in_take);
 
       // Reset release
-      if (!rst_n && low_edges == (reset_count == 1 ? RESET_EDGES
+      if (!rst_n && low_edges == ((reset_count == 1 || !mid_reset) ? RESET_EDGES
                                   : pulse_reset ? 1 : MID_RESET_EDGES))
         next_rst_n = 1'b1;
 
@@ -641,7 +655,17 @@ module snaefell_iqc_tb;
         drain_left = DRAIN_CYCLES;
       else if (drain_left > 0)
         drain_left--;
-      if (drain_left == 0 && !failed) finished = 1'b1;
+      if (drain_left == 0 && !failed) begin
+        if (hold_after_reset && !reset_done) begin
+          // reset ahead of the output hold segment
+          next_rst_n = 1'b0;
+          reset_out_index = out_index;
+          reset_in_index = accept_index;
+        end
+        else begin
+          finished = 1'b1;
+        end
+      end
     end
 
     rst_prev = rst_n;
@@ -687,6 +711,7 @@ module snaefell_iqc_tb;
           if (latency > max_latency) max_latency = latency;
           latency_count++;
         end
+        if (check_windows) check_window(job_current, latency);
       end
     end
 
@@ -711,6 +736,32 @@ module snaefell_iqc_tb;
     out_index++;
   endfunction
 
+  // The ready count is sampled before the edge adds its own low, so the
+  // window runs from the accept of the first beat to this transfer, both
+  // edges included. A symbol with any low edge in that window is only
+  // reported.
+  function automatic void check_window(int job_index, int latency);
+    int first_in;
+    int low_count;
+    first_in = jobs[job_index].last_in;
+    if (first_in >= ready_mark.size()) begin
+      fail($sformatf("job %0d output began before its last tone was accepted", job_index));
+      return;
+    end
+    while (first_in > 0 && !in_beats[first_in][32]) first_in--;
+    low_count = ready_low_total - ready_mark[first_in];
+    if (low_count > 0) begin
+      $display("job %0d (type %0d) latency %0d cycles, not checked: m_axis_tready low for %0d edges",
+               job_index, jobs[job_index].kind, latency, low_count);
+      return;
+    end
+    if (latency > LATENCY_MAX)
+      fail($sformatf("job %0d (type %0d) latency %0d cycles with m_axis_tready high, above %0d",
+                     job_index, jobs[job_index].kind, latency, LATENCY_MAX));
+    if (latency > window_max_latency) window_max_latency = latency;
+    window_checks++;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Input beat
   // --------------------------------------------------------------------------
@@ -723,6 +774,7 @@ module snaefell_iqc_tb;
     end
     in_edge.push_back(cycle);
     stall_mark.push_back(stall_total);
+    ready_mark.push_back(ready_low_total);
     accept_index++;
   endfunction
 
@@ -893,6 +945,29 @@ module snaefell_iqc_tb;
     tone_count = 0;
     first_tone_cycle = -1;
     next_ready = 1'b1;
+    drain_left = -1;
+    ready_mark.delete();
+    if (hold_after_reset) plan_output_hold();
+  endfunction
+
+  // single output hold inside the first symbol
+  function automatic void plan_output_hold();
+    hold_t hold;
+    holds.delete();
+    hold_next = 0;
+    hold_left = 0;
+    check_windows = 1'b1;
+    foreach (jobs[j]) begin
+      if (jobs[j].kind > 1) continue;
+      hold.position = jobs[j].first + OUTPUT_HOLD_AT;
+      hold.cycles = OUTPUT_HOLD_CYCLES;
+      hold.long_hold = 1'b0;
+      holds.push_back(hold);
+      $display("output hold of %0d cycles planned at output beat %0d", OUTPUT_HOLD_CYCLES,
+               hold.position);
+      return;
+    end
+    fail("no data or A symbol for the output hold");
   endfunction
 
   // --------------------------------------------------------------------------
@@ -935,6 +1010,15 @@ module snaefell_iqc_tb;
       if (check_latency && !failed) begin
         if (latency_count == 0) fail("no symbol latency measured");
         else $display("FIGURE latency_cycles %0d", max_latency);
+      end
+
+      // latency after the output hold
+      if (check_windows && !failed) begin
+        $display("output hold segment: max latency %0d cycles over %0d symbols checked",
+                 window_max_latency, window_checks);
+        if (window_checks < LATENCY_CHECKS_MIN)
+          fail($sformatf("latency checked on %0d symbols after the output hold, fewer than %0d",
+                         window_checks, LATENCY_CHECKS_MIN));
       end
     end
     if (!failed) $display("BENCH PASS");

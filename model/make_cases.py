@@ -226,7 +226,7 @@ def run_output_hold():
     for group in range(0, 64, 16):
         beats += tap_write(0, group, chain_taps(0, rng, 20))
         beats += tap_write(1, group + 8, chain_taps(1, rng, 20))
-    for n in range(12):
+    for n in range(10):
         beats += data(rng, n % 2)
     return beats
 

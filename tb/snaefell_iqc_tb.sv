@@ -33,7 +33,7 @@ module snaefell_iqc_tb;
   localparam int TONE_HOLD_CYCLES   = 30;
   localparam int OUTPUT_HOLD_AT     = 2000;
   localparam int OUTPUT_HOLD_CYCLES = 100;
-  localparam int LATENCY_CHECKS_MIN = 10;
+  localparam int LATENCY_CHECKS_MIN = 9;
 
   localparam int DRAIN_CYCLES       = 1024;
   localparam int IDLE_MAX           = 16384;

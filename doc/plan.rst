@@ -362,7 +362,10 @@ interface document. Its workload run streams data symbols of both chains back
 to back and prints ``FIGURE gtones_per_s`` and ``FIGURE latency_cycles``. The
 other runs cover a calibration pair, configuration and its ordering,
 backpressure, framing errors, the edge tones, reset in mid-traffic and a pair
-on one chain alone.
+on one chain alone. After a reset the backpressure run streams ten data
+symbols on alternating chains with the output held for 100 cycles inside
+the first, and checks the latency of every symbol whose window from first
+beat to first output keeps ``m_axis_tready`` high.
 
 10 Results
 ==========

@@ -73,10 +73,14 @@ The table holds the specification's targets against what run 22 (commit 2279ad3)
 
 ## RTL freeze and outline
 
-The RTL was frozen at commit a142dbc. One change has been made since, with
-its reason from a report: at commit 6635c0a each read port keeps its own
-copy of the tone indexes, because run 12's worst setup path ran from the one
-shared index register to all eight ports. The outline is the one that the
+The RTL was frozen at commit a142dbc. Two changes have been made since,
+each with its reason from a report or a failing run. At commit 6635c0a each
+read port keeps its own copy of the tone indexes, because run 12's worst
+setup path ran from the one shared index register to all eight ports. At
+commit c6b74af the input hold counts the output beats that an output stall
+leaves queued in the output FIFO, because every symbol after such a stall
+had a latency of 30 cycles (the backpressure run's output-hold segment
+fails on the RTL before it). The outline is the one that the
 frozen synthesis gives at 54% starting utilization, counted as (standard
 cells + macros) / core: 7,871.3 um2 of cells (flops at their scan twin) and
 25,456.2 um2 of macros on a core of 317.088 x 196.560 um (53.47%), in a die

@@ -172,4 +172,5 @@ The second review worked three cases through the plan by hand.
      - The rule counts every network cycle left before the new job can
        start: issue, pass starts, drain, packet execution and prefetch.
      - Bench runs ``calibration``, ``config`` and ``single_chain``
-       (latency of every symbol).
+       (latency of every symbol), and the output-hold segment of
+       ``backpressure`` (latency of every symbol after an output stall).

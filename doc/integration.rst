@@ -18,8 +18,8 @@ The ports and their protocol are specified in the Snaefell-IQC interface
 document. The block specification gives the budgets, the floorplan and the
 power grid from which the figures below are derived.
 
-Figures of the routed block come from the run of release 1.1, run 22 at
-commit 2279ad3 (``runs/r22-release.rst``). Every other figure is fixed by the frozen
+Figures of the routed block come from the run of release 1.2, run 35 at
+commit 7b18bbf (``runs/r33-release.rst``). Every other figure is fixed by the frozen
 outline and the flow settings.
 
 1 Outline and orientation
@@ -122,9 +122,9 @@ the views' ``min_clock_tree_path`` and ``max_clock_tree_path``, which count
 from the pin without the SDC's driving cell and without derate; the mean
 is sign-off's mean clock arrival at the port registers, which counts the
 driving cell. The project's clock check on the routed, extracted block
-reads 331.9 ps as the latest arrival at SS from the port, driving cell and
-5% late derate included, at ``u_network.u_output.entry[24].value_q_reg[23]``,
-and 270.8 ps as the earliest: 331.9 ps of insertion and 61.1 ps of skew,
+reads 317.6 ps as the latest arrival at SS from the port, driving cell and
+5% late derate included, at ``u_network.u_output.entry[28].value_q_reg[2]``,
+and 260.5 ps as the earliest: 317.6 ps of insertion and 57.2 ps of skew,
 both within the specification's limits.
 
 .. list-table::
@@ -136,19 +136,19 @@ both within the specification's limits.
      - latest (ps)
      - skew (ps)
    * - SS (0.63 V, 100 C)
-     - 235.3
-     - 280.2
-     - 299.5
-     - 61.1 (own check)
+     - 223.5
+     - 270.2
+     - 286.0
+     - 57.2 (own check)
    * - TT
-     - 192.9
-     - 228.2
-     - 248.1
+     - 182.9
+     - 218.4
+     - 233.8
      - not measured
    * - FF
-     - 171.1
-     - 202.1
-     - 222.7
+     - 162.0
+     - 192.2
+     - 207.9
      - not measured
 
 The views assume the driving cell of the block's SDC on ``clk``
@@ -216,7 +216,7 @@ listed below.
      - the scan enable of every flop, the test enable of every clock gate
        and the chip enable of every SRAM
 
-The worst port slacks of run 22 are given below, from flat timing of the
+The worst port slacks of run 35 are given below, from flat timing of the
 view netlist with its SPEF
 (``build/flow/reports/views_correlation_<corner>.txt``).
 
@@ -227,11 +227,11 @@ view netlist with its SPEF
      - worst input (ps)
      - worst output (ps)
    * - setup at SS
-     - +42.9 (``rst_n``)
-     - +48.2 (``s_axis_tready``)
+     - +7.7 (``rst_n``)
+     - +56.2 (``s_axis_tready``)
    * - hold at FF
-     - +10.0 (``scan_in[6]``)
-     - +53.1 (``m_axis_tdata[25]``)
+     - +23.7 (``scan_in[6]``)
+     - +54.8 (``m_axis_tdata[23]``)
 
 The functional SDC holds ``scan_en`` low and carries one exception: the
 hold check into the SRAM ``wd_in`` pins is cut, because the write data of
@@ -241,10 +241,6 @@ with the same exception.
 
 5 Power
 =======
-
-The figures of this section are those of release 1.1 (run 22). Release
-1.2's closing attempt (run 27, commit 03f988c) read 65.9 mW and 1.48% of drop, but failed
-sign-off, so its views are not released.
 
 ``VDD`` and ``VSS`` are pins on M9 only, where the block's mesh runs
 vertically. Straps are 1.6 um wide at a 10.8 um pitch for each rail pair,
@@ -277,11 +273,11 @@ at 10.8 um), M5, M6 and M7 stitch down to the M1 and M2 rails (0.12 um at
    * - supply at SS, TT, FF
      - 0.63 V, 0.70 V, 0.77 V (Liberty nominal voltage)
    * - power at 941 ps on the workload
-     - 68.9 mW (TT, signoff power)
+     - 66.2 mW (TT, signoff power)
    * - current per rail
-     - about 98 mA on each of VDD and VSS at 0.70 V (power over supply)
+     - about 95 mA on each of VDD and VSS at 0.70 V (power over supply)
    * - static drop inside the block, VDD and VSS
-     - 1.63% (11.4 mV) on VDD, 1.85% (13.0 mV) on VSS (limit 3% per rail)
+     - 1.32% (9.3 mV) on VDD, 1.48% (10.3 mV) on VSS (limit 3% per rail)
    * - leakage in the Liberty views
      - from each corner's power analysis (``cell_leakage_power``)
 
@@ -302,8 +298,8 @@ complement of what was shifted in. Shift runs at 100 MHz.
      - flops
      - inverting
    * - 0 to 7
-     - 1,172 (chains 0, 1, 3, 4, 6) and 1,173 (chains 2, 5, 7)
-     - chains 2, 5 and 7 (odd length)
+     - 1,174 (chains 0, 1, 2, 4, 5, 6) and 1,175 (chains 3 and 7)
+     - chains 3 and 7 (odd length)
 
 ``scan_en`` selects shift in every flop and is the test enable of every
 clock gate, so it fans out to about 10,000 pins. In shift it is timed at
@@ -425,7 +421,7 @@ or FAIL, and the target fails if any check fails or gives no verdict.
 10 Not checked
 ==============
 
-In run 22 the checks ran on the routed, extracted final database of the
+In run 35 the checks ran on the routed, extracted final database of the
 run, and all 14 passed; the models agree with flat timing within 1.7 ps at
 SS and 2.4 ps at FF on the worst five inputs and outputs. The following is
 not checked by ``make views``:

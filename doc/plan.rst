@@ -181,7 +181,8 @@ read 331.9 ps (run 22, commit 2279ad3, ``runs/r22-release.rst``). Release
 1.2 takes lighter node and tap buffers, whose shorter branches near the
 root widen the skew, and moves the root back to 20 um west, where the
 tree-stage estimate read 340.1 ps and 63.7 ps against run 22's tree's
-347.6 and 64.0 ps (run 24, ``runs/r24-tree.rst``). The
+347.6 and 64.0 ps (run 24, ``runs/r24-tree.rst``), and the routed block
+317.6 ps and 57.2 ps (run 35, ``runs/r33-release.rst``). The
 first runs with the root there (runs 18 and 20) left slew pins after the
 ECO and an unbuffered ``scan_in[0]``; the flow of run 22 mends both where
 they start (``runs/r17-closure.rst``, ``runs/r22-release.rst``).
@@ -370,10 +371,10 @@ beat to first output keeps ``m_axis_tready`` high.
 10 Results
 ==========
 
-The figures below come from run 22 (``runs/r22-release.rst``), one
+The figures below come from run 35 (``runs/r33-release.rst``), one
 uninterrupted ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
-commit 2279ad3, timed by signoff with extracted parasitics and 5% OCV. It
-is the closing run of release 1.1.
+commit 7b18bbf, timed by signoff with extracted parasitics and 5% OCV. It
+is the closing run of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -383,48 +384,38 @@ is the closing run of release 1.1.
    * - die and core
      - 321.408 x 200.880 um die, 317.088 x 196.560 um core, 1.600:1
    * - utilization, (cells + macros) / core
-     - 53.56% at the start, 57.04% routed
+     - 53.52% at the start, 56.98% routed
    * - cells, cell area
-     - 60,603 cells, 9,901.8 um2 (53,971 synthesized)
+     - 60,691 cells, 9,865.0 um2 (53,721 synthesized)
    * - setup slack at SS, hold slack at FF
-     - +21.8 ps, +8.5 ps
+     - +7.7 ps, +7.2 ps
    * - clock insertion delay and skew at SS
-     - 331.9 ps and 61.1 ps (own check, extracted, 5% late derate)
+     - 317.6 ps and 57.2 ps (own check, extracted, 5% late derate)
    * - clock-pin slew at TT, port-register skew
-     - 36.5 ps, 26.3 ps
+     - 33.3 ps, 25.0 ps
    * - signal slew over the limit
-     - none over (electrical 13 of 13 items; worst 293.2 ps at SS)
+     - none over (electrical 13 of 13 items; worst 281.9 ps at SS)
    * - router markers, DRC, LVS
      - routing 0 markers, DRC 0 beyond the classes that stock blocks break too, in the windows drawn, LVS pass
    * - static IR drop, power
-     - 1.85% (13.0 mV) on VSS, 1.63% on VDD; 68.9 mW on the workload
+     - 1.48% (10.3 mV) on VSS, 1.32% on VDD; 66.2 mW on the workload
    * - SLVT share
-     - 12.3% of cells
+     - 4.4% of cells
    * - throughput, latency
-     - 1.0627 Gtones/s, 15 cycles
+     - 1.0627 Gtones/s, 15 cycles, also after an output stall
    * - mutants
      - 93.3% of 30 and 85% of 20
-
-Release 1.2's closing attempt, run 27 (``runs/r27-release.rst``, clean
-clone of commit 03f988c), read 65.9 mW on the workload, 60,335 cells,
-9,827.5 um2, 56.92% utilization, setup +15.0 ps at SS, hold -0.3 ps at FF,
-324.3 ps of insertion and 63.8 ps of skew, 3.5% SLVT and 1.48% of drop, and
-failed sign-off on routing, drc, lvs, slack and electrical. The results
-above stay those of the signed-off release 1.1.
 
 11 Open items
 =============
 
-No target of the specification is open in run 22: sign-off passes with an
-empty pending list, and every own check passes. The flow of release 1.2 is
-not signed off. Run 27 (commit 03f988c) failed five checks, and run 32
-(run 27's build continued from the ECO with commit 93c1753) fails only
-the scan-input hold path, which stands in ``signoff/pending``. What stays open is listed
+No target of the specification is open in run 35: sign-off passes with an
+empty pending list, and every own check passes. What stays open is listed
 in the README (Open items): the size above the specification's estimate of
 47,000 placed cells, five surviving mutants that are neither killed nor
-proved, hold buffers on shift paths inside one clock tap that the flow's
-hold margins put in (``runs/r22-release.rst``, Section 3), and the checks
-that the flow's own V1 finder leaves to sign-off.
+proved, the aims of release 1.2 that were missed (cells, buffers at global
+route, hold buffers and setup margin), and the checks that the flow's own
+V1 finder leaves to sign-off.
 
 12 Size
 =======
@@ -463,5 +454,6 @@ The routed block of run 22 (commit 2279ad3) holds 60,603 cells (tie cells, clock
 hold and repair buffers and gate clones included), 29% above the
 specification's estimate of 47,000. Run 12 held 63,350; the chains restitched by clock
 branch took about 4,200 hold buffers out (``runs/r14-closure.rst``).
-Run 27 (commit 03f988c), with release 1.2's flow, holds 60,335: 279 fewer hold buffers and
-a few more repair buffers than run 22 (``runs/r27-release.rst``).
+Run 35 (commit 7b18bbf), with release 1.2's flow, holds 60,691: 212
+fewer hold buffers and more repair buffers than run 22
+(``runs/r33-release.rst``).

@@ -16,9 +16,10 @@ OpenROAD's placement estimate. Run 10 has the clock tree and reads slack
 from the global routes, and runs 11, 12, 14 and 15 are routed and timed by
 sign-off (WNS and hold are sign-off's). Runs 1 to 6, 9, 10 and 13 were made
 in the working tree during development and are identified by their time or
-flow commit. Runs 7, 11, 12, 14 to 19, 21, 22, 26 and 27 were made from
+flow commit. Runs 7, 11, 12, 14 to 19, 21, 22, 26, 27 and 33 to 35 were made from
 clean clones of the named commits; run 20 was restarted in a copy of run
-18's build folder, and run 32 in a copy of run 27's. Runs 23 to 25 and 28
+18's build folder, run 32 in a copy of run 27's, and run 33's sign-off in a
+copy of its own. Runs 23 to 25 and 28
 to 31 are stage trials in working copies. Overflow figures for runs 7 and 9 come from
 estimates with ten and three iterations, which had not converged. With 20
 iterations the run 9 placement routes globally with no overflow
@@ -373,6 +374,44 @@ iterations the run 9 placement routes globally with no overflow
        pass with commit 4e8baa9 had stopped in the slew round's route on
        run 27's lost patches (checkConnectivity break, then a
        segmentation fault)
+   * - 33
+     - ``make finish``, clean clone, commit 3e1196b (latency repair and
+       port-path hold margin), then ``make signoff`` at commit 85e108c in a
+       copy of its build folder (``r33-release.rst``)
+     - routed, ECO, Vt recovery, own checks, views, whole sign-off run
+     - +7.7
+     - 0.0
+     - +7.2 (FF)
+     - 0
+     - 60,691
+     - 9,865
+     - the latency repair and the port-path margin lay out in 1 h 49 min:
+       the hold miss is gone, every other check passes but slack (its
+       pending row must go) and record (power 66.2 mW against run 22's
+       68.9)
+   * - 34
+     - ``make signoff SIGNOFF_FLAGS=--record``, clean clone, commit 85e108c
+     - stopped by hand after global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - its pending list still held the row that run 33 showed to be passed
+   * - 35
+     - ``make signoff SIGNOFF_FLAGS=--record``, clean clone, commit 7b18bbf
+       (``r33-release.rst``)
+     - routed, ECO, Vt recovery, own checks, views, whole sign-off run
+     - +7.7
+     - 0.0
+     - +7.2 (FF)
+     - 0
+     - 60,691
+     - 9,865
+     - the closing run of release 1.2: SIGNOFF PASS, 27 passed, every own check and all 14
+       view checks pass; it repeats run 33 exactly (final DEF and netlist
+       byte-identical)
    * - 28
      - first half of the global-route stage, working copy, on run 22's tree
        database (``r28-grt-study.rst``)
@@ -437,11 +476,13 @@ V1 spacing, ECO slew, the tree's crowded nodes and the root's position)
 and its release verdict), ``r24-tree.rst`` (run 22's power by unit, the
 tree trials and the Vt recovery), ``r27-release.rst`` (the closing attempt
 of release 1.2), ``r28-grt-study.rst`` (what the repair at global route
-repairs, and the ECO's memory) and ``r29-buffers.rst`` (three attempts at
-fewer repair buffers).
+repairs, and the ECO's memory), ``r29-buffers.rst`` (three attempts at
+fewer repair buffers) and ``r33-release.rst`` (the latency repair, laid out,
+and the closing run of release 1.2).
 ``checks-bad-input.rst`` shows the own checks failing on planted faults.
 ``mutants.rst`` holds the surviving mutants of the sign-off draw and their
 equivalence proofs.
 The placed layout of run 7 is ``placed.png``, and the final layout of
-run 22 is ``final.png``. ``signoff.csv`` holds the figures of the whole
-sign-off run of run 22, written by ``signoff run --record``.
+run 35 is ``final.png`` (run 27's is ``r27-final.png``). ``signoff.csv``
+holds the figures of the whole sign-off run of run 35, written by
+``signoff run --record``.

@@ -9,67 +9,56 @@ mirror taps from pairs of rotated training symbols. The block is built flat
 in ASAP7 at 1.0625 GHz (941 ps), with eight 256x256 symbol-buffer SRAMs and
 two 64x256 coefficient SRAMs, at `MIRROR_TAPS` = 1.
 
-![Final layout, run 22](runs/final.png)
+![Final layout, run 35](runs/final.png)
 
-*Final layout of run 22 (clean clone, commit 2279ad3): symbol-buffer
+*Final layout of run 35 (clean clone, commit 7b18bbf): symbol-buffer
 stacks in the west, their read-register columns (red) in the channels, the
 tap network in the east, coefficient SRAMs at the north-east and south-east
 corners. Blue cells are flops, green logic.*
 
-**Signed off at every target of the specification.** Run 22 is one
+**Signed off at every target of the specification.** Run 35 is one
 uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
-commit 2279ad3 with an empty build folder (`runs/r22-release.rst`). Its
-`signoff run` ended `SIGNOFF PASS snaefell_iqc: 27 passed`, with no
-pending row of sign-off's items (at that commit the list still held the own
-clock check's row, which the release commit removes), and every own script
-passed, the clock check included:
-insertion delay 331.9 ps against the specification's 350 ps and skew
-61.1 ps against 80 ps at SS, extracted, with the late derate. The clock
-root stands 40 um west of the centre of the sinks' extent (355.2 ps at the
-centre in run 19); each `scan_in` drives its own buffer beside its pin; and
-the ECO left no slew pin in one round. `lock` reads not applicable in the
-clean clone, which has no locked limits beside it; `signoff lock` passes
-in the project's checkout. Run 22 is the run of release 1.1, which stays
-the block's signed-off release.
-
-**The flow on main is not signed off.** It carries the work of release 1.2
-(power and area recovery), whose closing attempt, run 27 (clean clone of
-commit 03f988c), ended `SIGNOFF FAIL`: routing, drc, lvs, slack and
-electrical (Release 1.2 below, `signoff/pending`). Release 1.2 has not been
-released.
+commit 7b18bbf with an empty build folder (`runs/r33-release.rst`). Its
+`signoff run` ended `SIGNOFF PASS snaefell_iqc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, with an empty `signoff/pending`, and
+every own script and all 14 view checks passed. It carries the latency
+repair: after an output stall every later symbol meets 15 cycles again,
+where commit dad8394 gave 30. `lock` reads not applicable in the clean
+clone, which has no locked limits beside it; `signoff lock` passes in the
+project's checkout. Run 35 is the run of release 1.2.
 
 ## Targets and results
 
-The table holds the specification's targets against what run 22 (commit 2279ad3) measured
-(`runs/r22-release.rst`; figures of `signoff run` in `runs/signoff.csv`).
+The table holds the specification's targets against what run 35 (commit
+7b18bbf) measured (`runs/r33-release.rst`; figures of `signoff run` in
+`runs/signoff.csv`).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | 1.06 Gtones/s at least | 1.0627 Gtones/s | signoff bench, workload run |
-| latency, last tone in to first tone out | 17 cycles at most | 15 cycles | signoff bench |
+| latency, last tone in to first tone out | 17 cycles at most | 15 cycles, also after an output stall | signoff bench |
 | bench on RTL, synthesized and final netlist | all pass | pass (bench 15 of 15 items, gatesim 24 of 24) | signoff bench, gatesim |
-| coverage, lines and branches | 90% each | pass (coverage 3 of 3 items) | signoff coverage |
+| coverage, lines and branches | 90% each | 99.76% and 98.85% | signoff coverage |
 | mutants caught | 85% of 30, 70% of 20 | 93.3% of 30, 85% of 20 (survivors 5, 28, 95, 99 and 108, none proved or killed) | signoff mutants |
-| equivalence, final netlist to synthesis and to RTL | proved | pass (equiv 6 of 6, rtl 7 of 7) | signoff equiv, rtl |
-| placed cells | about 47,000 (estimate) | 60,603 routed, 53,971 synthesized | signoff placement, size |
-| setup slack, SS, 5% OCV, extracted | 0 | +21.8 ps | signoff slack |
-| hold slack, FF | 0 | +8.5 ps | signoff slack |
-| clock insertion delay at SS | 350 ps at most | 331.9 ps | own clock check |
-| clock skew at SS | 80 ps at most | 61.1 ps | own clock check |
-| clock-pin slew at TT | 60 ps at most | 36.5 ps | signoff clocks |
-| port-register clock skew | 5% of the period | 26.3 ps | signoff clocks |
-| static IR drop | 3% per rail | 1.85% (13.0 mV) on VSS, 1.63% on VDD | signoff ir |
-| signal slew, capacitance | Liberty and SDC limits | none over, worst 293.2 ps (electrical 13 of 13 items) | signoff electrical |
+| equivalence, final netlist to synthesis and to RTL | proved | pass (equiv 6 of 6, rtl 7 of 7; 5 of 31,059 compare points rest on random cycles) | signoff equiv, rtl |
+| placed cells | about 47,000 (estimate) | 60,691 routed, 53,721 synthesized | signoff placement, size |
+| setup slack, SS, 5% OCV, extracted | 0 | +7.7 ps (`rst_n` to a reset flop) | signoff slack |
+| hold slack, FF | 0 | +7.2 ps | signoff slack |
+| clock insertion delay at SS | 350 ps at most | 317.6 ps | own clock check |
+| clock skew at SS | 80 ps at most | 57.2 ps | own clock check |
+| clock-pin slew at TT | 60 ps at most | 33.3 ps | signoff clocks |
+| port-register clock skew | 5% of the period | 25.0 ps | signoff clocks |
+| static IR drop | 3% per rail | 1.48% (10.3 mV) on VSS, 1.32% on VDD | signoff ir |
+| signal slew, capacitance | Liberty and SDC limits | none over, worst 281.9 ps (electrical 13 of 13 items) | signoff electrical |
 | routing, DRC, LVS | clean | routing 0 markers, DRC 0 beyond the classes that stock blocks break too, in the windows drawn, LVS pass | signoff routing, drc, lvs |
-| utilization | 54% at start | 53.56% at the floorplan, 57.04% placed and routed | own check |
+| utilization | 54% at start | 53.52% at the floorplan, 56.98% placed and routed | own check |
 | outline | 1.6:1, long side east-west | 321.408 x 200.880 um die, 64,564.4 um2, 1.600:1 | signoff goals |
-| SLVT share | 28% of cells at most | 12.3% | own check |
-| pin sides, macros, layers, scan chains | as planned | pass: 95 pins, 10 macros, signals on M1 to M7, 9,379 flops on 8 chains | own checks |
+| SLVT share | 28% of cells at most | 4.4% | own check |
+| pin sides, macros, layers, scan chains | as planned | pass: 95 pins, 10 macros, signals on M1 to M7, 9,394 flops on 8 chains | own checks |
 | slice registers within 1 um of their sites | every one | pass | own slice check |
-| scan shift through every chain, final netlist | no error | pass, 8 chains of 1,172 and 1,173, 0 of 525 bits wrong | own scan shift simulation |
+| scan shift through every chain, final netlist | no error | pass, 8 chains of 1,174 and 1,175, 0 of 526 bits wrong | own scan shift simulation |
 | control outputs known after reset, four-state | every edge | pass on the synthesized and final netlists | own reset simulation |
 | hand-off views | each checked | pass, 14 of 14 view checks | `make views` |
-| power at 941 ps, workload | not limited | 68.9 mW (TT) | signoff power |
+| power at 941 ps, workload | not limited | 66.2 mW (TT) | signoff power |
 
 ## RTL freeze and outline
 
@@ -87,80 +76,59 @@ cells + macros) / core: 7,871.3 um2 of cells (flops at their scan twin) and
 of 321.408 x 200.880 um, die_area_um2 = 64,564.4 (doc/plan.rst, Section
 7.1). The locked limits hold it as a goal, which passes.
 
-## Release 1.2 (not released)
+## Release 1.2
 
-Release 1.2 aims at less power and fewer cells at 941 ps with every target
-still signed off. Its flow changes, judged at the tree and at global route
-first (runs 24 to 31, `runs/r24-tree.rst`, `runs/r28-grt-study.rst`,
-`runs/r29-buffers.rst`), are:
+Release 1.2 carries the latency repair (commit c6b74af, with the
+backpressure run's output-hold segment that fails without it), a hold
+margin of 20 ps on input port paths (commit 3e1196b), and the power and
+area recovery of the flow:
 
 - a lighter clock tree: `BUFx16f` nodes and `BUFx12f` taps in place of
   `BUFx24`, with the root 20 um west of the sinks' centre;
-- hold repair in two passes, in which the shift paths between registers
-  below one tap take a 6 ps margin of their own;
+- hold repair in three passes: input port paths to 20 ps, every other
+  path to the stage's margin, and the shift paths between registers below
+  one tap to 6 ps;
 - a second repair at global route on the routed estimate of the nets that
   the first repair built;
 - a Vt recovery on the routed block, in which SLVT cells with setup slack
-  to spare take their LVT twin, timed with the ECO's extraction;
-- a slew round after the ECO (`flow/eco_slew.tcl`);
+  to spare take their LVT twin, timed with the ECO's extraction, before
+  the slew round after the ECO (`flow/eco_slew.tcl`);
 - the power breakdown by unit and group after sign-off
   (`scripts/power_breakdown.py`, run by `make signoff`).
 
-Run 27 is one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a
-clean clone of commit 03f988c, which holds all of these but the slew round,
-with the Vt recovery at the end of the ECO (`runs/r27-release.rst`). It
-ended `SIGNOFF FAIL snaefell_iqc (not signed off): 22 passed; failed:
-routing, drc, lvs, slack, electrical`, with every own script and all 14
-view checks passing. The `--release` run was not made. The table below
-compares it with run 22.
+Run 35 is release 1.2's closing run (Targets and results above).
+`signoff run signoff/snaefell_iqc.toml --release` on its build has not
+ended yet.
 
-| figure | run 22 (commit 2279ad3, release 1.1) | run 27 (commit 03f988c) | aim of release 1.2 |
+The table below compares run 35 with run 22 (release 1.1) and with the
+aims that release 1.2 set itself. Run 27 (commit 03f988c) was its first
+closing attempt, which failed five checks (`runs/r27-release.rst`).
+
+| figure | run 22 (commit 2279ad3, release 1.1) | run 35 (commit 7b18bbf) | aim of release 1.2 |
 |---|---|---|---|
-| power at TT on the workload | 68.9 mW | 65.9 mW | 66.8 mW at most, met |
-| of which the clock tree and gates | 14.8 mW | 11.9 mW | |
-| routed cells | 60,603 | 60,335 | 59,600 at most, missed |
-| hold buffers, inside one tap (own script) | 681, 238 | 402, 1 | 450 and 40 at most, met |
-| setup at SS, hold at FF | +21.8 ps, +8.5 ps | +15.0 ps, -0.3 ps | +10 and +5 ps at least, hold missed |
-| insertion, skew (own check) | 331.9, 61.1 ps | 324.3, 63.8 ps | 340 and 70 ps at most, met |
-| SLVT share | 12.3% | 3.5% | |
-| slew pins entering the ECO, ECO slew buffers | 48, 24 | 9, 7 | 5 and 10 at most, pins missed |
-| buffers of the repair at global route | 1,319 | 1,352 | half of 1,319, missed |
-| ECO time and peak memory | 2,464 s, 18.6 GB | 3,597 s, 18.4 GB | |
-| sign-off | PASS, 27 passed | FAIL, 22 passed | PASS |
+| power at TT on the workload | 68.9 mW | 66.2 mW | 66.8 mW at most, met |
+| of which the clock tree and gates | 14.8 mW | 12.1 mW | |
+| routed cells | 60,603 | 60,691 | 59,600 at most, missed |
+| hold buffers, inside one tap (own script) | 681, 238 | 469, 0 | 450 and 40 at most, first missed |
+| setup at SS, hold at FF | +21.8 ps, +8.5 ps | +7.7 ps, +7.2 ps | +10 and +5 ps at least, setup missed |
+| insertion, skew (own check) | 331.9, 61.1 ps | 317.6, 57.2 ps | 340 and 70 ps at most, met |
+| SLVT share | 12.3% | 4.4% | |
+| slew pins entering the ECO, ECO slew buffers | 48, 24 | 0, 2 | 5 and 10 at most, met |
+| buffers of the repair at global route | 1,319 | 1,554 | half of 1,319, missed |
+| ECO time and peak memory | 2,464 s, 18.6 GB | 1,196 s, 17.9 GB | |
 
 Of every power figure, 10.8 mW is the macro power that the limits assume
 for static drop, which sign-off adds to the SRAM views' own. The
-instances draw 55.1 mW in run 27 (58.1 mW in run 22, commit 2279ad3), of which the SRAMs
-take 29.9 mW, the clock tree 9.7 mW, the clock gates 2.2 mW, the repair
-buffers 4.0 mW and the units' own registers and logic 9.2 mW
-(`runs/r27-release.rst`, Section 3). No flow change reaches the SRAMs'
-share: their views charge every clock edge, accessed or not.
-
-Run 27 failed for three reasons (`runs/r27-release.rst`, Section 2):
-
-- The Vt recovery wrote the database after the ECO's extraction, which
-  drops the router's patches: routing, drc and lvs fail on the lost
-  patches. Commit 93c1753 moves the recovery before any extraction.
-- The ECO left 15 SE pins of port 5's read-gate clones at up to 337.1 ps,
-  on a net that its own repair built and judged by pin load. Commit
-  4e8baa9 adds a slew round after the ECO.
-- A scan input's hold path misses by 0.3 ps at FF, because sign-off counts
-  input delays from the earliest port register's clock arrival, about
-  8 ps before the mean that the flow's constraints use. It is not mended.
-
-Run 32 continued run 27's build from the ECO with commit 93c1753
-(`runs/r27-release.rst`, Section 4). Its slew round left no slew pin and
-no lost patch, and its whole sign-off run ended `SIGNOFF FAIL
-snaefell_iqc (not signed off): 26 passed; failed: slack`, on the same
-0.3 ps hold miss, with 65.9 mW, 60,336 cells, 9,827.8 um2 and every own
-check passing. A clean uninterrupted run of that commit did not fit in the
-session. The cell aim was missed in the release
-flow and in three further attempts (runs 29 to 31): wider scan flops
-overlap in the slice columns, a margin at the tree moves the buffers
-there, and a 15% margin at global route left 59,857 cells there (462 fewer
-than run 27) but was not carried to sign-off. What limits it is that the
-372 read-data and write-data registers that drive about 90 um are slice
-flops of fixed size, so every such net is buffered.
+instances draw 55.4 mW in run 35, of which the SRAMs take 29.9 mW, the
+clock tree 9.8 mW, the clock gates 2.3 mW, the repair buffers 4.0 mW and
+the units' own registers and logic 9.2 mW (`build/flow/reports/power_breakdown.rst`,
+`runs/r33-release.rst`). No flow change reaches the SRAMs' share: their
+views charge every clock edge, accessed or not. The hold-buffer aim is missed
+by the port-path margin, whose passes put in 194 buffers (183 at the
+tree, 11 at global route). The setup aim is missed on two input paths:
+`rst_n` through eight gates of reset logic to a flop whose clock arrives
+16 ps before the mean (+7.7 ps), and `m_axis_tready` (+8.8 ps), which
+carries a 30 ps hold buffer of the port-path margin.
 
 ## Release 1.1
 
@@ -195,60 +163,53 @@ build/flow/views.
 
 ## Open items
 
-- **Release 1.2 is not signed off**: run 27 failed five checks. Run 32
-  (run 27's build continued from the ECO with the mended flow) fails only
-  slack, on the scan-input hold miss of -0.3 ps at FF, which is not
-  mended (Release 1.2 above, `signoff/pending`).
-- The cell aim of release 1.2 (59,600) is missed: 60,335 in run 27 (commit 03f988c)
-  (`runs/r29-buffers.rst`).
-- The ECO still peaks at 18.4 GB, above detailed route. Its router runs
+- Missed aims of release 1.2, none of them a target of the
+  specification (Release 1.2 above): 60,691 routed cells against 59,600,
+  whose limit is that the 372 read-data and write-data slice flops that
+  drive about 90 um are of fixed size, so every such net is buffered
+  (runs 29 to 31 tried three other ways, `runs/r29-buffers.rst`); 1,554
+  buffers of the repair at global route against half of run 22's 1,319;
+  469 hold buffers against 450, and +7.7 ps of setup against 10, both
+  from the input port paths.
+- The ECO still peaks at 17.9 GB in run 33, above detailed route's 14.2 GB. Its router runs
   on top of the timer, two SPEF networks and the resizer, about 3.8 GB
   that the route stage does not hold (`runs/r28-grt-study.rst`,
   Section 4). A route in a session of its own has not been tried.
 - The Vt recovery runs one incremental timing update for each candidate
-  (714 s in run 27, commit 03f988c), and its check after each swap covers the cell's own
+  (378 s in run 33), and its check after each swap covers the cell's own
   pins and the drivers of its inputs only; the figures after all swaps
   come from the extraction read again.
 - `flow/eco_slew.tcl` repeats the ECO's slew-buffer and route-retry code,
   because changing `flow/eco.tcl` reruns the ECO stage.
-- **Slew into the ECO** (run 22, commit 2279ad3): the routed database
-  still reads 48 slew pins at the ECO's start (up to 625 ps), on nets that
-  the repair at global route buffered by their estimated length and that
-  came out far slower once routed in the channels between the SRAM stacks;
-  the 25% margin there did not reach them. The ECO cleared all of them in
-  one round, so sign-off passes, but the aim of a few pins at most is not
-  met. A second repair on the routed estimate of those nets left 3 pins
-  (worst 329.7 ps) and +14.1 ps at the end of global route in a
-  stage-only trial (run 23, commit 8c6ee86, kept in the history); it has
-  not been routed or signed off, so the landed flow stays run 22's
-  (`runs/r22-release.rst`, Section 3.3).
 - The ECO's retry after DRT-1231 has not met a real failure: run 22's
   route did not stop on it. It passes on a stand-in router that prints the
   message of the router's source (`tests/cases/eco_route_retry.tcl`, run
   after `make place`), which is not the router itself.
-- **Hold buffers on shift paths inside one tap** (release 1.1; in release
-  1.2's flow 1 of 402 in run 27, commit 03f988c): 50 same-leaf and 188
-  same-tap buffers of run 22's 681. The three read keep about 12 ps of hold
-  at FF without their buffer; the flow's hold margins (10 and 15 ps on
-  estimated parasitics) put them in. A shift-path margin of its own, or
-  removal after extraction, has not been made (`runs/r22-release.rst`,
-  Section 3.5).
 - V1 corner spacing (V1.S.2) is repaired in the ECO by the project's own
   pair finder (`flow/cut_spacing.tcl`), which applies the 23 nm rule only;
   V1.S.3 and V1.S.4 (30 and 27 nm without end-caps) are left to sign-off,
   whose deck reads the markers in the windows drawn as a class that stock
   blocks break too.
 - The design is above the specification's estimate of 47,000 placed cells
-  even at `MIRROR_TAPS` = 1 (block specification, Section 12): 53,971
-  synthesized and 60,603 routed in run 22.
+  even at `MIRROR_TAPS` = 1 (block specification, Section 12): 53,721
+  synthesized and 60,691 routed in run 35.
 - Five mutants survive the sign-off draw (numbers 5, 28, 95, 99 and 108 at
   iqc_coef.sv:78 and :261, iqc_window.sv:135 and iqc_scheduler.sv:245 and
-  :756). None changed any output in any cycle of the 12 bench runs, none is
+  :788). None changed any output in any cycle of the 12 bench runs, none is
   proved equivalent (`make mutant-proofs` ended undecided), and checks of
   internal behaviour that caught 108 and 99 in a trial bench are refused by
   the design check (bench/inside) or cannot reach the renamed nets of the
   mutants' netlist (`runs/mutants.rst`). Three different attempts failed;
   they stay listed.
+- The backpressure run's output-hold segment checks one stall of 100
+  cycles at one position, in a stream of data symbols only. The repaired
+  holds of a pair and of the symbol after a packet are checked by the
+  other runs without an output stall before them. The segment's maximum
+  latency is printed but is not a `FIGURE` line, so the bench's latency
+  figure does not count it (15 cycles in both).
+- `scan_en` reaches every SRAM's `ce_in` through one gate, so its timing
+  there rests on the SRAMs' typical views; the integration notes do not
+  say so.
 - The views' SS and FF SPEF are the same nominal extraction, because the
   kit's extraction rules hold one corner; a Liberty arc carries one delay,
   so hold must be read from the FF view and setup from the SS view.
@@ -278,13 +239,12 @@ the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 ## Use
 
 The test command is `make ci`, which `bash .ci/run` calls after checking
-the tools (passed under `env -i` with an empty HOME at commit 0821847 in under 9 minutes, while run 32 was in its ECO). A whole `make signoff` from a clean
-checkout on 8 threads takes a time that depends on the machine: about two
-hours in runs 17 and 19, and 3 h 50 min in run 22 (global route and repair
-54 minutes, detailed route 62, ECO 41, sign-off 31), with a peak of
-18.6 GB in the ECO's route and 14.8 GB in detailed route
-(`runs/r22-release.rst`). Run 27 (commit 03f988c) took 4 h 28 min, with stage trials
-sharing the cores during its detailed route (`runs/r27-release.rst`).
+the tools (passed under `env -i` with an empty HOME at commit 257b06c in
+4 min 48 s, beside a layout run). A whole `make signoff` from a clean
+checkout on 8 threads takes a time that depends on the machine: 3 h 50 min
+in run 22 and 4 h 28 min in run 27 on an earlier machine, and 2 h 23 min
+in run 35 (`runs/r33-release.rst`), with a peak of about 18 GB in the
+ECO's route and 14 GB in detailed route.
 
 | command | what it does |
 |---|---|

@@ -87,7 +87,8 @@ the recorded figures of run 22 put 2.7 mW higher. Commit 7b18bbf empties
 
 Run 35 ended as below, with every own check and all 14 view checks
 passing, and wrote its figures to ``runs/signoff.csv``. Its figures equal
-run 33's in every row of the table that follows.
+run 33's in every row of the table that follows but the ECO's time and
+memory (1,279 s, 17.8 GB).
 
 .. code-block:: text
 

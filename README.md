@@ -115,7 +115,7 @@ closing attempt, which failed five checks (`runs/r27-release.rst`).
 | SLVT share | 12.3% | 4.4% | |
 | slew pins entering the ECO, ECO slew buffers | 48, 24 | 0, 2 | 5 and 10 at most, met |
 | buffers of the repair at global route | 1,319 | 1,554 | half of 1,319, missed |
-| ECO time and peak memory | 2,464 s, 18.6 GB | 1,196 s, 17.9 GB | |
+| ECO time and peak memory | 2,464 s, 18.6 GB | 1,279 s, 17.8 GB | |
 
 Of every power figure, 10.8 mW is the macro power that the limits assume
 for static drop, which sign-off adds to the SRAM views' own. The
@@ -171,7 +171,7 @@ build/flow/views.
   buffers of the repair at global route against half of run 22's 1,319;
   469 hold buffers against 450, and +7.7 ps of setup against 10, both
   from the input port paths.
-- The ECO still peaks at 17.9 GB in run 33, above detailed route's 14.2 GB. Its router runs
+- The ECO still peaks at 17.8 GB in run 35 (17.9 GB in run 33), above detailed route's 14.2 GB. Its router runs
   on top of the timer, two SPEF networks and the resizer, about 3.8 GB
   that the route stage does not hold (`runs/r28-grt-study.rst`,
   Section 4). A route in a session of its own has not been tried.

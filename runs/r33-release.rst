@@ -96,8 +96,13 @@ memory (1,279 s, 17.8 GB).
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS snaefell_iqc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-``signoff run signoff/snaefell_iqc.toml --release`` on run 35's build, in
-its clone, has not ended yet.
+``signoff run signoff/snaefell_iqc.toml --release`` was then run once on
+run 35's build, in its clone (20:13 to 20:35 UTC):
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS snaefell_iqc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The table below compares run 33 with run 27 (the closing attempt of
 release 1.2) and run 22 (release 1.1). Figures are sign-off's unless named.

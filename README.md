@@ -97,8 +97,8 @@ area recovery of the flow:
   (`scripts/power_breakdown.py`, run by `make signoff`).
 
 Run 35 is release 1.2's closing run (Targets and results above).
-`signoff run signoff/snaefell_iqc.toml --release` on its build has not
-ended yet.
+`signoff run signoff/snaefell_iqc.toml --release` was then run once on its
+build: `SIGNOFF PASS snaefell_iqc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults` (`runs/r33-release.rst`, Section 3).
 
 The table below compares run 35 with run 22 (release 1.1) and with the
 aims that release 1.2 set itself. Run 27 (commit 03f988c) was its first

@@ -98,7 +98,11 @@ area recovery of the flow:
 
 Run 35 is release 1.2's closing run (Targets and results above).
 `signoff run signoff/snaefell_iqc.toml --release` was then run once on its
-build: `SIGNOFF PASS snaefell_iqc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults` (`runs/r33-release.rst`, Section 3).
+build: `SIGNOFF PASS snaefell_iqc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults` (`runs/r33-release.rst`, Section 3). The
+commits after 7b18bbf change only documents, `runs/` and
+`runs/signoff.csv`; no input of the flow, the RTL, the testbench or the
+constraints differs, which `git diff 7b18bbf -- rtl tb tests model
+constraints flow scripts signoff Makefile design.json` shows.
 
 The table below compares run 35 with run 22 (release 1.1) and with the
 aims that release 1.2 set itself. Run 27 (commit 03f988c) was its first

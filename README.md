@@ -243,8 +243,8 @@ the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 ## Use
 
 The test command is `make ci`, which `bash .ci/run` calls after checking
-the tools (passed under `env -i` with an empty HOME at commit 257b06c in
-4 min 48 s, beside a layout run). A whole `make signoff` from a clean
+the tools (passed under `env -i` with an empty HOME at commit 49f2114 in
+4 min 38 s). A whole `make signoff` from a clean
 checkout on 8 threads takes a time that depends on the machine: 3 h 50 min
 in run 22 and 4 h 28 min in run 27 on an earlier machine, and 2 h 23 min
 in run 35 (`runs/r33-release.rst`), with a peak of about 18 GB in the

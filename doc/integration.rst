@@ -216,7 +216,7 @@ listed below.
      - the scan enable of every flop, the test enable of every clock gate
        and the chip enable of every SRAM
 
-The worst port slacks of run 35 are given below, from flat timing of the
+The worst port slacks of run 35 (commit 7b18bbf) are given below, from flat timing of the
 view netlist with its SPEF
 (``build/flow/reports/views_correlation_<corner>.txt``).
 
@@ -421,7 +421,7 @@ or FAIL, and the target fails if any check fails or gives no verdict.
 10 Not checked
 ==============
 
-In run 35 the checks ran on the routed, extracted final database of the
+In run 35 (commit 7b18bbf) the checks ran on the routed, extracted final database of the
 run, and all 14 passed; the models agree with flat timing within 1.7 ps at
 SS and 2.4 ps at FF on the worst five inputs and outputs. The following is
 not checked by ``make views``:

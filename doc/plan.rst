@@ -182,7 +182,7 @@ read 331.9 ps (run 22, commit 2279ad3, ``runs/r22-release.rst``). Release
 root widen the skew, and moves the root back to 20 um west, where the
 tree-stage estimate read 340.1 ps and 63.7 ps against run 22's tree's
 347.6 and 64.0 ps (run 24, ``runs/r24-tree.rst``), and the routed block
-317.6 ps and 57.2 ps (run 35, ``runs/r33-release.rst``). The
+317.6 ps and 57.2 ps (run 35, commit 7b18bbf, ``runs/r33-release.rst``). The
 first runs with the root there (runs 18 and 20) left slew pins after the
 ECO and an unbuffered ``scan_in[0]``; the flow of run 22 mends both where
 they start (``runs/r17-closure.rst``, ``runs/r22-release.rst``).
@@ -409,7 +409,7 @@ is the closing run of release 1.2.
 11 Open items
 =============
 
-No target of the specification is open in run 35: sign-off passes with an
+No target of the specification is open in run 35 (commit 7b18bbf): sign-off passes with an
 empty pending list, and every own check passes. What stays open is listed
 in the README (Open items): the size above the specification's estimate of
 47,000 placed cells, five surviving mutants that are neither killed nor

@@ -24,7 +24,9 @@ every own script and all 14 view checks passed. It carries the latency
 repair: after an output stall every later symbol meets 15 cycles again,
 where commit dad8394 gave 30. `lock` reads not applicable in the clean
 clone, which has no locked limits beside it; `signoff lock` passes in the
-project's checkout. Run 35 is the run of release 1.2.
+project's checkout. Run 35 is the run of release 1.2. Since then
+`signoff/pending` holds only the project's own rows, for the missed aims
+of release 1.2, which no sign-off item reads.
 
 ## Targets and results
 
@@ -123,7 +125,7 @@ closing attempt, which failed five checks (`runs/r27-release.rst`).
 
 Of every power figure, 10.8 mW is the macro power that the limits assume
 for static drop, which sign-off adds to the SRAM views' own. The
-instances draw 55.4 mW in run 35, of which the SRAMs take 29.9 mW, the
+instances draw 55.4 mW in run 35 (commit 7b18bbf), of which the SRAMs take 29.9 mW, the
 clock tree 9.8 mW, the clock gates 2.3 mW, the repair buffers 4.0 mW and
 the units' own registers and logic 9.2 mW (`build/flow/reports/power_breakdown.rst`,
 `runs/r33-release.rst`). No flow change reaches the SRAMs' share: their
@@ -168,19 +170,21 @@ build/flow/views.
 ## Open items
 
 - Missed aims of release 1.2, none of them a target of the
-  specification (Release 1.2 above): 60,691 routed cells against 59,600,
+  specification, each an own row of `signoff/pending` with its cause
+  (Release 1.2 above), in run 35 (commit 7b18bbf): 60,691 routed cells against 59,600,
   whose limit is that the 372 read-data and write-data slice flops that
   drive about 90 um are of fixed size, so every such net is buffered
   (runs 29 to 31 tried three other ways, `runs/r29-buffers.rst`); 1,554
   buffers of the repair at global route against half of run 22's 1,319;
   469 hold buffers against 450, and +7.7 ps of setup against 10, both
   from the input port paths.
-- The ECO still peaks at 17.8 GB in run 35 (17.9 GB in run 33), above detailed route's 14.2 GB. Its router runs
+- The ECO still peaks at 17.8 GB in run 35 (commit 7b18bbf), above
+  detailed route's 14.2 GB (own row `eco_memory` in `signoff/pending`). Its router runs
   on top of the timer, two SPEF networks and the resizer, about 3.8 GB
   that the route stage does not hold (`runs/r28-grt-study.rst`,
   Section 4). A route in a session of its own has not been tried.
 - The Vt recovery runs one incremental timing update for each candidate
-  (378 s in run 33), and its check after each swap covers the cell's own
+  (378 s in run 33, commit 3e1196b), and its check after each swap covers the cell's own
   pins and the drivers of its inputs only; the figures after all swaps
   come from the extraction read again.
 - `flow/eco_slew.tcl` repeats the ECO's slew-buffer and route-retry code,
@@ -196,7 +200,7 @@ build/flow/views.
   blocks break too.
 - The design is above the specification's estimate of 47,000 placed cells
   even at `MIRROR_TAPS` = 1 (block specification, Section 12): 53,721
-  synthesized and 60,691 routed in run 35.
+  synthesized and 60,691 routed in run 35 (commit 7b18bbf).
 - Five mutants survive the sign-off draw (numbers 5, 28, 95, 99 and 108 at
   iqc_coef.sv:78 and :261, iqc_window.sv:135 and iqc_scheduler.sv:245 and
   :788). None changed any output in any cycle of the 12 bench runs, none is
@@ -247,7 +251,7 @@ the tools (passed under `env -i` with an empty HOME at commit 49f2114 in
 4 min 38 s). A whole `make signoff` from a clean
 checkout on 8 threads takes a time that depends on the machine: 3 h 50 min
 in run 22 and 4 h 28 min in run 27 on an earlier machine, and 2 h 23 min
-in run 35 (`runs/r33-release.rst`), with a peak of about 18 GB in the
+in run 35 (commit 7b18bbf, `runs/r33-release.rst`), with a peak of about 18 GB in the
 ECO's route and 14 GB in detailed route.
 
 | command | what it does |
